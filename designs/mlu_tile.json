@@ -1,0 +1,77 @@
+{
+  "top": "mlu_tile",
+  "files": [
+    "rtl/mlu_pkg.sv",
+    "rtl/mlu_clock_gate.sv",
+    "rtl/mlu_secded_encode.sv",
+    "rtl/mlu_address_generator.sv",
+    "rtl/mlu_descriptor_table.sv",
+    "rtl/mlu_landing_buffer.sv",
+    "rtl/mlu_bank_crossbar.sv",
+    "rtl/mlu_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mlu_tb",
+    "files": [
+      "rtl/mlu_synchronizer.sv",
+      "rtl/mlu_reset_sync.sv",
+      "rtl/mlu_route_decode.sv",
+      "rtl/mlu_ingress_queue.sv",
+      "rtl/mlu_slot_credit.sv",
+      "rtl/mlu_egress.sv",
+      "rtl/mlu_register_port.sv",
+      "rtl/mlu_spine.sv",
+      "rtl/mlu.sv",
+      "tb/mlu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=bitmask",
+      "+test=rectangle",
+      "+test=conflicts",
+      "+test=bank_busy",
+      "+test=descriptors",
+      "+test=egress_backpressure",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=short_reset",
+      "+test=register_reset"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mlu_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mlu_tile/config.mk",
+    "sdc": [
+      "constraints/mlu_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_flits_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
