@@ -1,0 +1,62 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements and the plan alone.
+Each part was worked through with concrete cases, edge by edge where a loop or a reset was involved: ordinary traffic first, then limits and mode changes (resets of one domain, short pulses, stalls held across a reset), then the budgets.
+Only faults that could be shown with a failing case are listed.
+The plan was changed as the table says before the specification was written, and the specification carries each fix.
+A later change to the architecture is reviewed the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The plan counted three cycles for the router's part of the credit loop and so expected full rate at D = 5. The requirements fix the loop at six cycles, which gives only 5/6 at D = 5, and a testbench router that answers in three cycles would still show full rate and hide the shortfall.
+     - medium
+     - The loop is six cycles. The block's share is two (E0 to E2) and may not grow, and the testbench router takes exactly four. D stays at 6 unless the cell count forces it lower.
+     - ``+test=workload``, with the goal on ``flits_per_kcycle`` against min(D, 6)/6
+   * - R2
+     - The D credits granted after reset go out one per cycle, and the first flit's own credit falls due before the last of them has gone. A one-bit credit register can hold only one of the two, so one credit is dropped, the router is left with D - 1, and the same happens after every reset.
+     - medium
+     - ``ingress_credit`` is driven from a counter of owed credits, loaded with D, counting up on each head advance and down on each pulse.
+     - drain check at the end of every run (router holds D credits), ``FIGURE ingress_credits`` in ``+test=workload``, ``+test=core_reset``, ``+test=short_reset``, message model
+   * - R3
+     - The plan put the slot loop at three to four cycles. Followed edge by edge, ``land_free`` leaves the tile at E4, the spine captures it at E5 and counts it at E6, and the first head advance that can use the slot loads at E7, five cycles after E2. At D = 4 a stream to a single tile then moves four flits every five cycles.
+     - medium
+     - The slot loop is stated as five cycles with no bypass into the all-member check. Full rate at one tile needs D of 5 or more, and D = 6 is planned.
+     - single-tile streams in ``+test=bitmask`` and ``+test=rectangle``, ``+test=workload``, cycle model of the E2 to E5 loop
+   * - R4
+     - A core reset arrives while the block holds four egress credits from the east router. The block's count returns to zero, but the east router still counts those four as granted and sends no more, so the first flit with a replica waits for ever and ingress stops behind it. If instead only the east port is reset, it grants four fresh credits on top of the four still held, and eight replicas can be sent into four entries.
+     - high
+     - The egress counter and the east router's receive port share the core reset. The Interface note states the edge from which ``egress_credit`` is counted (R+32), and the east router grants no earlier.
+     - ``+test=core_reset`` with egress traffic in flight and the east credit count checked at the end, ``+test=egress_backpressure``, message model
+   * - R5
+     - Only the register domain could fill the shadow map, by pushing a copy. After power-up the core domain hands out credits a few cycles after its reset ends, while the copy needs tens of ``clk`` cycles to come across from the 10 ns clock. The first flits are then decoded with an unset map, go to arbitrary tiles, and drive ``land_valid`` unknown in a four-state run.
+     - high
+     - The shadow resets with ``rst_n`` to every tile enabled and the egress disabled. On leaving reset the core domain requests a copy, and no ingress credit is granted until it has arrived.
+     - ``+test=register_reset`` with ``reg_rst_n`` ending long after ``rst_n``, four-state Icarus run after reset
+   * - R6
+     - ``bank_busy[5]`` is held high for 40 cycles while tile 2 offers a word to bank 5, and a core reset covers 10 of those cycles. With the bank register's clock gate shut, the synchronous reset gets no clock edge, and ``bank_valid[5]`` is still high when the reset ends.
+     - medium
+     - Reset forces every clock gate open, since the gate's enable is ORed with reset.
+     - ``+test=core_reset`` with ``bank_busy`` held across the reset
+   * - R7
+     - A raw ``rst_n`` pulse only a little longer than one cycle reaches the spine's flops at one edge and the tiles' at the next. Having left reset first, the spine counts a ``land_free`` that a tile issued before its own reset took effect. Its slot count for that tile becomes D + 1, and a later flit can overwrite a landing entry still in use. A pulse this short can also be missed by the router.
+     - medium
+     - ``mlu_reset_sync`` stretches any reset to at least 16 cycles, and the spine leaves reset one edge after the tiles. The Interface note states the minimum raw reset width and the edge from which credits are granted.
+     - ``+test=short_reset`` (one-cycle raw reset) with slot and credit counts checked after the drain
+   * - R8
+     - With about 3,960 ``clk`` flops, three spine chains hold about 1,320 flops each, 8% more than the 1,225 of a tile chain at the plan's flop count. Every pattern would then shift for the spine's length rather than the tiles'.
+     - medium
+     - Four spine chains of about 990 flops, counted again from the tile chain length measured at the first synthesis. The top exposes 37 chains.
+     - chain-balance script in CI, scan shift simulation on the final netlist
+
+The budget pass recomputed the tile and block outline, the pin counts on every edge, the spine band's tracks, the one-cycle spine paths at SS with derates and uncertainty, the port budgets and the IR split, and showed no further fault.
+It noted that a 120 × 64 um tile sits near 51% utilization at the estimated cell area, so the tile outline and the 3:1 aspect are set again at the first synthesis (Specification, Tile outline).
+The message model and the cycle model are described in the Protocol model note (``model/murphi/``, ``make model``).

@@ -1,0 +1,224 @@
+Integration
+===========
+
+zugspitze-MLU is one block per cluster, placed between the cluster router on its west side, the east router across the channel on its east side, and the scratchpads of the cluster's eight cores, which abut its north and south edges.
+It is delivered as a routed block that holds eight copies of one hardened tile, so one tile LEF and one Liberty file per corner serve all eight instances.
+The port behaviour is specified in the Interface note, and the design and its budgets in the Specification.
+These notes cover what the chip needs to connect, clock, reset, test and power the block.
+
+
+Outline and pins
+----------------
+
+The block is a 530 × 177 um rectangle.
+Tiles 0 to 3 form the north row, west to east, and tiles 4 to 7 the south row, mirrored.
+The ``tileT_*`` ports of each tile sit on the die edge directly over that tile's own pins, so each core's scratchpad connects to the stretch of edge in front of its tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 10 12 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Where
+   * - north
+     - ``tile0_*`` to ``tile3_*``
+     - 3,032
+     - M5 (M3)
+     - x = 10 + 130T to 130 + 130T
+   * - south
+     - ``tile4_*`` to ``tile7_*``
+     - 3,032
+     - M5 (M3)
+     - x = 10 + 130(T - 4) to 130 + 130(T - 4)
+   * - west
+     - ``ingress_*``
+     - 338
+     - M4
+     - y = 65 to 112
+   * - west
+     - ``reg_*``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_*``, ``test_mode``
+     - 151
+     - M6
+     - y = 65 to 112
+   * - east
+     - ``egress_*``, split around the keep-out
+     - 169 + 169
+     - M4, M6
+     - y = 65 to 76.5 and 100.5 to 112
+
+Each tile's ports are grouped by bank, 86 pins for each of the eight banks (valid, address, data, busy) and 70 for the descriptor port, in 18 slots of about 6.7 um with an M5 strap pair between neighbouring slots.
+Exact positions come from the block GDS and, for the tiles, from the tile LEF.
+
+The keep-out is 24 × 24 um at x = 506 to 530, y = 76.5 to 100.5, centred on the east edge.
+It is kept for the cluster's thermal diode and process monitor.
+The block places no cells there, routes no signal on M1 to M7 over it and puts no bump over it.
+The block's M8 and M9 power straps may cross it.
+Only M8 and M9 carry block wiring above M7, and both carry power only.
+
+
+Cluster router
+--------------
+
+The cluster router connects to ``ingress_valid``, ``ingress_flit`` and ``ingress_credit``, with 450 ps budgets in both directions.
+It may present a flit only while it holds a credit, and a flit without a credit leaves the block's behaviour undefined.
+
+* The credit loop is six cycles, and the router's share is four of them.
+  A flit captured at edge n returns its credit at edge n+2, so ``ingress_credit`` is high in cycle n+3, and for full rate the router must present the flit that this credit pays for no later than cycle n+6.
+* A router share of r cycles gives a loop of 2 + r and a rate of min(D, 2 + r) / (2 + r), so a router that takes five cycles gives 6/7 at D = 6.
+* The router's credit count must be reset with the block's ``rst_n`` and start from zero.
+  The block returns D credits, one per cycle, once its own reset has ended and its map copy has arrived.
+
+Resetting the block alone while the router keeps its credits leaves the router with credits that the block no longer counts, so the two resets must not be separated.
+
+
+East router
+-----------
+
+The east router receives ``egress_valid`` and ``egress_flit`` and returns ``egress_credit``, with 500 ps budgets, because it sits across the channel.
+One credit is one replica, and the block sends nothing until it has been granted a credit.
+How many credits the east router grants is its own choice (normally its buffer depth).
+
+* The east router's receive port must be reset with the block's ``rst_n``.
+  A core reset that left its credits in place would leave the two sides counting different credits (see R4 in the Design review).
+* It must grant no credit before cycle R+32, where R is the first edge at which the block samples ``rst_n`` high.
+  Earlier pulses are ignored and the credit is lost.
+* An east router whose own two-flop synchronizer samples the same ``rst_n`` on ``clk`` meets this by waiting 32 cycles after its synchronizer output rises.
+  That holds even when its synchronizer resolves the release one edge before the block's.
+
+``egress_flit`` holds the last replica while ``egress_valid`` is low, and is zero after reset.
+
+
+Scratchpad banks
+----------------
+
+Each tile drives the eight write ports of its core's scratchpad.
+The banks abut the block edge, so every ``tileT_bank_*`` and ``tileT_desc_*`` port has a 400 ps budget in each direction.
+
+* A write to bank b takes place at each edge at which ``bank_valid[b]`` is high and ``bank_busy[b]`` is low.
+  ``bank_busy[b]`` is sampled at that same edge and must reach the pin within 400 ps of the clock.
+* While ``bank_busy[b]`` is high, the word, its address and ``bank_valid[b]`` stay unchanged, and a bank may hold busy for any number of cycles.
+* ``bank_addr[12b+11:12b]`` is the word address within bank b, landing address [14:3].
+  The bank is selected by landing address [2:0].
+* ``bank_data[72b+71:72b]`` is the code word, with data in [63:0] and check bits in [71:64].
+  The check bits are the Hsiao code defined in the Interface note (Scratchpad bank ports), so the scratchpad's decoder must use the same column order.
+
+The descriptor port (``desc_valid``, ``desc_index``, ``desc_data``, ``desc_ready``) is written by the core.
+``desc_ready`` is low during reset and in the first cycle after it, and a held ``desc_valid`` is taken once it rises.
+
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge on ``reg_clk`` (100 MHz), asynchronous to ``clk``.
+Every ``reg_*`` port has a budget of 5.0 ns, half the ``reg_clk`` period.
+The requester holds ``reg_req`` and its fields until it sees ``reg_ack``, then lowers ``reg_req``, and starts the next request after ``reg_ack`` has fallen.
+
+The map (``COORDT`` and ``ENABLE``) reaches the core domain as a copy.
+After writing the map, software reads ``STATUS.PENDING`` until it is zero, and every flit presented after that read is decoded with the new map.
+``ENABLE.EGRESS`` is zero after a register reset, so replicas are forwarded east only once software has set it.
+A register reset alone is safe in mid-traffic and loses no flit.
+
+
+Clocks
+------
+
+``clk`` (1.0 GHz) and ``reg_clk`` (100 MHz) enter on the west edge and are asynchronous to each other.
+The block builds its own tree from the ``clk`` pin to its registers.
+Each tile's tree has an insertion delay of about 150 to 250 ps, and the block's tree drives each tile clock pin earlier by that amount, so every register in the block sees the same mean arrival.
+Every port budget is measured from that mean arrival, so the chip's tree should deliver the router's and the banks' clocks at the same time as the block's registers, using the latency that the hand-off SPEF and netlist give.
+No path between ``clk`` and ``reg_clk`` needs timing from outside the block.
+
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are active low and may be asynchronous to their clocks.
+Each is synchronized and stretched inside the block to at least 16 cycles of its clock, and the minimum raw width is given in the Interface note.
+
+* ``rst_n`` resets the whole core domain and loses every flit in flight, so the cluster router's credit count and the east router's receive port must be reset with it.
+* ``reg_rst_n`` resets only the registers and the register port, and traffic continues.
+* With ``test_mode`` high the synchronizers are bypassed and the raw resets act directly.
+
+
+Scan
+----
+
+The block has 37 scan chains, shifted at 10 ns on every clock with ``scan_en`` and ``test_mode`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Clock
+     - Chains
+   * - ``scan_in[4T+3:4T]``, ``scan_out[4T+3:4T]``
+     - ``clk``
+     - the four chains of tile T
+   * - ``scan_in[35:32]``, ``scan_out[35:32]``
+     - ``clk``
+     - the spine's four chains
+   * - ``scan_in[36]``, ``scan_out[36]``
+     - ``reg_clk``
+     - the register port's chain
+
+The scan flops have only an inverted output, so a chain may invert what it shifts.
+The order and inversion of each chain are listed in ``build/handoff/mlu_scan_chains.txt``, which pattern generation must read.
+``scan_en`` high opens every clock gate.
+Only the functional and shift modes are timed.
+Capture cycles (``test_mode`` high, ``scan_en`` low) should therefore be applied at the 10 ns shift period, and the raw reset paths that ``test_mode`` selects have no timing of their own in capture.
+In functional operation ``scan_en`` and ``test_mode`` must be held low.
+
+
+Power
+-----
+
+Supply enters at bumps on a 50 um staggered array over the block, with VDD and VSS alternating and none over the keep-out.
+The bump assignment (``build/handoff/mlu_bumps.csv``) lists each bump's name, net and centre in um from the block's south-west corner.
+The grid description (``build/handoff/mlu_grid.txt``) lists each level's straps by layer, direction, width and pitch, and the points at which the top grid lands on the tiles.
+
+* Each tile owns its grid through M6, and its power pins are its M6 straps.
+* The top owns M7 vertical, M8 horizontal and M9 vertical, and lands M7 on every tile's M6 straps.
+* M9 straps sit under each bump, and the chip's bump connection lands on them.
+
+The IR-drop limit is 3% per rail at 1.25 times peak power, which is 2.4% at the workload's power.
+The block splits it as 0.6% in the tiles and 1.8% in the top grid, measured from the bumps down.
+Drop in the package and above the bumps is outside this budget and must be allowed for by the chip.
+
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view below from the final database of each level and writes it under ``build/handoff/``.
+None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``mlu.gds``
+     - block layout, tiles included
+   * - ``mlu_tile.lef``
+     - tile abstract, pins and obstructions through M6
+   * - ``mlu_tile_WC.lib``, ``mlu_tile_BC.lib``
+     - tile timing models at SS (0.63 V, 100 C) and FF (0.77 V, 25 C)
+   * - ``mlu.v``, ``mlu_tile.v``
+     - netlists, the block's with the tiles as ``mlu_tile`` instances
+   * - ``mlu.spef``, ``mlu_tile.spef``
+     - extracted parasitics of each level
+   * - ``mlu_func.sdc``, ``mlu_shift.sdc``
+     - block constraints for each mode
+   * - ``mlu_tile_func.sdc``, ``mlu_tile_shift.sdc``
+     - tile constraints for each mode
+   * - ``mlu_bumps.csv``, ``mlu_grid.txt``
+     - bump assignment and grid description
+   * - ``mlu_scan_chains.txt``
+     - order and inversion of the 37 chains
+
+Each Liberty file is written in a session that loads its corner alone and without port drivers, because a driver would be counted into every arc.
+For flat timing of the chip, read ``mlu.v`` and ``mlu_tile.v``, link the block, and read ``mlu.spef`` with each tile's ``mlu_tile.spef`` on its instance path.
