@@ -1,0 +1,8 @@
+# TEST INPUTS
+# Shift mode holds scan shift and test mode on.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# CLOCK
+set clock_period 10000
+
+source constraints/mlu_tile.sdc
