@@ -69,7 +69,9 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/mlu_model.py",
-  "macros": [],
+  "macros": [
+    "mlu_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/mlu/config.mk",

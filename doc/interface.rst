@@ -44,7 +44,7 @@ Each raw reset is sampled by a two-flop synchronizer on its own clock and then s
   The core domain leaves reset no later than edge R+24.
   ``egress_credit`` pulses are counted from edge R+32, and the east router must not send its first credit before cycle R+32.
   Pulses on ``egress_credit`` before that are ignored.
-* The spine leaves reset one edge after the tiles, so a ``land_free`` sent by a tile before its reset is never counted.
+* The spine enters reset one edge before the tiles and leaves it on the same edge, so it never sends a flit to a tile in reset and never counts a ``land_free`` sent before a tile's reset.
 * While its domain is in reset no port accepts a transfer: ``ingress_credit``, ``egress_valid``, ``desc_ready``, every ``bank_valid`` and ``reg_ack`` are low, and ``ingress_valid``, ``desc_valid``, ``bank_busy``, ``egress_credit`` and ``reg_req`` are ignored (a held ``reg_req`` or ``desc_valid`` is served once the reset ends).
 * Let K be the first edge at which ``rst_n`` is sampled low.
   The core domain is in reset from edge K+5 at the latest, and every output on ``clk`` other than ``scan_out`` is then low or zero until the first cycle after the reset ends.
@@ -274,6 +274,7 @@ Egress
 
 The block holds a count of egress credits, zero after reset, and adds one for each pulse on ``egress_credit`` counted from edge R+32 (see `Clocks and resets`_).
 It sends a replica only while the count is not zero, and spends one credit for each.
+The east router may have at most 31 credits outstanding, granted and not yet used.
 ``egress_valid`` is high for exactly one cycle for each replica.
 A replica of a flit presented in cycle n is presented at the earliest in cycle n+3.
 The east router's receive port shares the core reset: a core reset that leaves the east router's credits in place would give the block fewer credits than the east router expects to be used.
@@ -441,7 +442,7 @@ Register map
 Unused bits read as zero and ignore writes.
 
 The core domain decodes flits with a shadow copy of ``COORDT`` and ``ENABLE``.
-A register write, a register reset and the end of a core reset each cause a copy, which is taken from the registers in one ``reg_clk`` cycle and loaded into the shadow in one ``clk`` cycle.
+A write to ``COORDT`` or ``ENABLE``, a register reset and the end of a core reset each cause a copy, which is taken from the registers in one ``reg_clk`` cycle and loaded into the shadow in one ``clk`` cycle.
 ``PENDING`` is set at the edge at which such a copy is owed and cleared once the core domain has acknowledged the last copy, so software that writes the map and then reads ``PENDING`` as zero knows that every flit presented after that read is decoded with the new map.
 A core reset sets the shadow to the register reset values with the egress disabled, so no flit is decoded with an unknown map, and no credit is granted until the first copy has arrived.
 If the register domain is itself in reset, the copy is sent once it leaves reset.
