@@ -64,7 +64,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=short_reset",
-      "+test=register_reset"
+      "+test=register_reset",
+      "+test=mixed"
     ]
   },
   "spec": "doc/spec.rst",

@@ -38,8 +38,11 @@ set_output_delay {*}$outside -max 400 [get_ports {bank_valid[*] bank_addr[*] ban
 set_output_delay {*}$outside -min 0 [get_ports {bank_valid[*] bank_addr[*] bank_data[*] desc_ready}]
 
 # Spine interface and reset
+# These inputs come straight from spine flops on the same mean clock arrival, so they
+# cannot change sooner than a scan flop's clock-to-output at the fast corner (27 ps for
+# SDFHx1 at its lightest load). The top's flat timing holds the spine to this 25 ps.
 set_input_delay {*}$outside -max 500 [get_ports {land_valid land_data[*] rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {land_valid land_data[*] rst_n}]
+set_input_delay {*}$outside -min 25 [get_ports {land_valid land_data[*] rst_n}]
 set_output_delay {*}$outside -max 550 [get_ports land_free]
 set_output_delay {*}$outside -min 0 [get_ports land_free]
 

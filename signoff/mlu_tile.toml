@@ -22,7 +22,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["land_valid", "land_data*", "rst_n"]
-input_ns = [0.0, 0.5]
+input_ns = [0.025, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
