@@ -64,3 +64,13 @@ reason = "the scan script swaps every flop for a scan flop after synthesis, join
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset synchronizer or other test bypass; the port stays so that every level has the same test ports"
+
+[[allow]]
+what = "unread_input"
+names = ["land_data[260]", "land_data[261]", "land_data[262]", "land_data[263]", "land_data[264]", "land_data[265]", "land_data[266]", "land_data[267]", "land_data[268]", "land_data[269]", "land_data[270]", "land_data[271]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "the route kind and the tag travel with the flit but the tile lands only the payload by the index, and the descriptor's spare bits have no use in the tile"
+
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

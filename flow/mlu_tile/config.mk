@@ -48,6 +48,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/mlu_tile/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_RECORD = $(TILE_OUT)/scan_chains.json
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/mlu_tile/pre_cts.tcl

@@ -96,3 +96,18 @@ $(TILE_OUT)/views/mlu_tile_%.lib: $(TILE_RESULTS)/6_final.gds flow/mlu_tile/view
 	TILE_CORNER=$* TILE_LIBS="$(call tile_libs,$(shell echo $* | tr a-z A-Z))" \
 	TILE_DB=$(TILE_RESULTS)/6_final.odb TILE_SPEF=$(TILE_RESULTS)/6_final.spef TILE_VIEWS=$(TILE_OUT)/views \
 	$(TILE_OPENROAD) flow/mlu_tile/views.tcl > $(TILE_OUT)/logs/views_$*.log
+
+# CI GUARD
+# Fails on an unconstrained endpoint, a constraint that matches nothing, a misplaced macro or an unconnected supply.
+TILE_GUARD_SDC ?= constraints/mlu_tile.sdc
+
+tile-guard: $(TILE_RESULTS)/3_place.odb
+	GUARD_LIBS="$(call tile_libs,SLOW)" GUARD_DB=$< GUARD_SDC=$(TILE_GUARD_SDC) \
+	$(TILE_OPENROAD) flow/common/guard.tcl > $(TILE_OUT)/logs/guard.log 2>&1 || { grep GUARD $(TILE_OUT)/logs/guard.log; exit 1; }
+	grep -E "^GUARD|unconstrained endpoints|STA-036[3-7]" $(TILE_OUT)/logs/guard.log
+	! grep -qE "unconstrained endpoints|STA-036[3-7]" $(TILE_OUT)/logs/guard.log
+
+# The guard must refuse constraints that name a port the tile does not have.
+tile-guard-bad: $(TILE_RESULTS)/3_place.odb
+	! $(MAKE) --no-print-directory -f flow/mlu_tile/tile.mk tile-guard TILE_OUT=$(TILE_OUT) TILE_GUARD_SDC=tests/cases/mlu_tile_missing_port.sdc
+	@echo "the guard refused a constraint on a missing port, as it must"
