@@ -1,0 +1,5 @@
+# TEST INPUTS
+# Functional mode holds scan shift and test mode off.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+source constraints/mlu.sdc

@@ -1,0 +1,24 @@
+# Rows that reach into the keep-out are cut back to its west edge, so no tap, endcap or cell lands in it.
+lassign $::env(TOP_KEEP_OUT) left bottom right top
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set left [expr {round($left * $units)}]
+set bottom [expr {round($bottom * $units)}]
+set top [expr {round($top * $units)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left} {
+    continue
+  }
+  lassign [$row getOrigin] x y
+  set site [$row getSite]
+  set sites [expr {($left - $x) / [$site getWidth]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $x $y $orient $direction $sites $spacing
+  }
+}

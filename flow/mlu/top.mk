@@ -1,0 +1,84 @@
+TOP_OUT ?= build/mlu
+TOP_CONFIG = $(abspath flow/mlu/config.mk)
+TOP_RESULTS = $(TOP_OUT)/results
+TOP_FLOOR = $(TOP_OUT)/floorplan
+TOP_HANDOFF = $(TOP_OUT)/handoff
+TOP_TRACKS = $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+TOP_SOURCES ?= signoff/mlu.bumps.toml
+TILE_LEF ?= build/mlu_tile/views/mlu_tile.lef
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on the command line.
+# DFFHQx4 is kept out because it has no scan twin.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) \
+	TOP_OUT=$(abspath $(TOP_OUT)) \
+	RESULTS_DIR=$(abspath $(TOP_RESULTS)) \
+	LOG_DIR=$(abspath $(TOP_OUT)/logs) \
+	REPORTS_DIR=$(abspath $(TOP_OUT)/reports) \
+	OBJECTS_DIR=$(abspath $(TOP_OUT)/objects) \
+	NUM_CORES=4 \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	$(TOP_FLOW_ARGS)
+
+TOP_OPENROAD = openroad -no_splash -exit -threads 4
+TOP_PYTHON = openroad -python -no_splash -exit
+
+.PHONY: top-synth top-netlist top-early top-floorplan top-place top-cts top-route top-final top-bumps top-grid top-image top-check
+
+# SYNTHESIS
+$(TOP_OUT)/mlu_tile_ports.sv: rtl/mlu_tile.sv
+	mkdir -p $(@D)
+	sed -n '/^module mlu_tile/,/^);/p' $< > $@
+	echo endmodule >> $@
+
+top-synth: $(TOP_OUT)/mlu_tile_ports.sv
+	$(TOP_FLOW) synth
+
+# The netlist alone needs no tile views, so the early check runs before the tile is built.
+top-netlist: $(TOP_OUT)/mlu_tile_ports.sv
+	$(TOP_FLOW) $(abspath $(TOP_RESULTS))/1_2_yosys.v
+
+# EARLY SIGN-OFF
+top-early: top-netlist
+	signoff run signoff/mlu.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# FLOORPLAN
+$(TOP_FLOOR)/floorplan.tcl: $(TOP_RESULTS)/1_synth.odb flow/mlu/floorplan.py
+	$(TOP_PYTHON) flow/mlu/floorplan.py $< $(TOP_TRACKS) $(TOP_FLOOR)
+
+# The bump plan is generated into signoff/, where the top's configuration includes it.
+$(TOP_FLOOR)/bumps.tcl: $(TOP_FLOOR)/floorplan.tcl flow/mlu/bumps.py
+	python3 flow/mlu/bumps.py plan $(TOP_FLOOR)/outline.mk $(TOP_FLOOR) $(TOP_HANDOFF) $(TOP_SOURCES)
+
+top-bumps: $(TOP_FLOOR)/bumps.tcl
+
+top-floorplan: top-synth $(TOP_FLOOR)/floorplan.tcl $(TOP_FLOOR)/bumps.tcl
+	$(TOP_FLOW) floorplan
+
+top-grid: top-floorplan
+	$(TOP_PYTHON) flow/mlu/bumps.py describe $(TOP_RESULTS)/2_floorplan.odb $(TOP_HANDOFF)
+
+# PLACEMENT AND LATER STAGES
+top-place: top-floorplan
+	$(TOP_FLOW) place
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
+
+# PICTURE
+top-image: top-grid
+	echo 'read_db $(TOP_RESULTS)/2_floorplan.odb; write_def $(TOP_OUT)/floorplan.def' | $(TOP_OPENROAD)
+	$(PYTHON_EXE) flow/mlu/image.py $(TOP_OUT)/floorplan.def $(TOP_HANDOFF)/bumps.csv $(TOP_OUT)/floorplan.png \
+		$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TILE_LEF)
+
+# CHECKS
+top-check:
+	$(TOP_PYTHON) scripts/check_floorplan.py top $(TOP_RESULTS)/3_place.odb --config flow/mlu/config.mk --bumps $(TOP_HANDOFF)/bumps.csv
