@@ -28,7 +28,7 @@ TILE_OPENROAD = openroad -no_splash -exit -threads 8
 TILE_PYTHON = openroad -python -no_splash -exit
 
 .PHONY: tile-synth tile-floorplan tile-place tile-timing tile-check tile-check-bad tile-early
-.PHONY: tile-cts tile-route tile-final tile-abstract
+.PHONY: tile-cts tile-route tile-final tile-abstract tile-placed-views
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
@@ -36,7 +36,7 @@ tile-place: $(TILE_RESULTS)/3_place.odb $(TILE_REPORTS)/placed_timing.rpt tile-c
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.gds
-tile-abstract: $(TILE_OUT)/views/mlu_tile_slow.lib $(TILE_OUT)/views/mlu_tile_fast.lib
+tile-abstract: $(TILE_OUT)/views/mlu_tile_slow.lib $(TILE_OUT)/views/mlu_tile_typical.lib $(TILE_OUT)/views/mlu_tile_fast.lib
 
 # SYNTHESIS
 $(TILE_RESULTS)/1_synth.odb: $(TILE_VERILOG) designs/mlu_tile.json constraints/mlu_tile.sdc flow/mlu_tile/config.mk
@@ -97,17 +97,33 @@ $(TILE_OUT)/views/mlu_tile_%.lib: $(TILE_RESULTS)/6_final.gds flow/mlu_tile/view
 	TILE_DB=$(TILE_RESULTS)/6_final.odb TILE_SPEF=$(TILE_RESULTS)/6_final.spef TILE_VIEWS=$(TILE_OUT)/views \
 	$(TILE_OPENROAD) flow/mlu_tile/views.tcl > $(TILE_OUT)/logs/views_$*.log
 
+# PLACED VIEWS
+# CI does not route the tile, so the top's early check reads views written from the placed tile, one session a corner.
+TILE_PLACED_VIEWS = $(TILE_OUT)/placed_views
+
+$(TILE_PLACED_VIEWS)/mlu_tile_%.lib: $(TILE_RESULTS)/3_place.odb flow/mlu_tile/views.tcl constraints/mlu_tile.sdc
+	mkdir -p $(@D) $(TILE_OUT)/logs
+	TILE_CORNER=$* TILE_LIBS="$(call tile_libs,$(shell echo $* | tr a-z A-Z))" \
+	TILE_DB=$< TILE_SPEF= TILE_VIEWS=$(@D) \
+	$(TILE_OPENROAD) flow/mlu_tile/views.tcl > $(TILE_OUT)/logs/placed_views_$*.log
+
+tile-placed-views: $(TILE_PLACED_VIEWS)/mlu_tile_slow.lib $(TILE_PLACED_VIEWS)/mlu_tile_typical.lib \
+	$(TILE_PLACED_VIEWS)/mlu_tile_fast.lib
+
 # CI GUARD
 # Fails on an unconstrained endpoint, a constraint that matches nothing, a misplaced macro or an unconnected supply.
 TILE_GUARD_SDC ?= constraints/mlu_tile.sdc
+TILE_GUARD_LOG ?= $(TILE_OUT)/logs/guard.log
 
 tile-guard: $(TILE_RESULTS)/3_place.odb
 	GUARD_LIBS="$(call tile_libs,SLOW)" GUARD_DB=$< GUARD_SDC=$(TILE_GUARD_SDC) \
-	$(TILE_OPENROAD) flow/common/guard.tcl > $(TILE_OUT)/logs/guard.log 2>&1 || { grep GUARD $(TILE_OUT)/logs/guard.log; exit 1; }
-	grep -E "^GUARD|unconstrained endpoints|STA-036[3-7]" $(TILE_OUT)/logs/guard.log
-	! grep -qE "unconstrained endpoints|STA-036[3-7]" $(TILE_OUT)/logs/guard.log
+	$(TILE_OPENROAD) flow/common/guard.tcl > $(TILE_GUARD_LOG) 2>&1 || { grep GUARD $(TILE_GUARD_LOG); exit 1; }
+	grep -E "^GUARD|unconstrained endpoints|STA-036[3-7]" $(TILE_GUARD_LOG)
+	! grep -qE "unconstrained endpoints|STA-036[3-7]" $(TILE_GUARD_LOG)
 
 # The guard must refuse constraints that name a port the tile does not have.
 tile-guard-bad: $(TILE_RESULTS)/3_place.odb
-	! $(MAKE) --no-print-directory -f flow/mlu_tile/tile.mk tile-guard TILE_OUT=$(TILE_OUT) TILE_GUARD_SDC=tests/cases/mlu_tile_missing_port.sdc
+	! $(MAKE) --no-print-directory -f flow/mlu_tile/tile.mk tile-guard TILE_OUT=$(TILE_OUT) \
+		TILE_GUARD_SDC=tests/cases/mlu_tile_missing_port.sdc TILE_GUARD_LOG=$(TILE_OUT)/logs/guard_bad.log
+	grep -q "STA-0366.*bank_ready" $(TILE_OUT)/logs/guard_bad.log
 	@echo "the guard refused a constraint on a missing port, as it must"
