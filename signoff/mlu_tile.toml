@@ -1,10 +1,13 @@
 include = "signoff/mlu_tile.limits.toml"
 design = "designs/mlu_tile.json"
 
+[vars]
+tile_out = "build/mlu_tile"
+
 [files]
-synth = "build/mlu_tile/results/1_2_yosys.v"
-odb = "build/mlu_tile/results/6_final.odb"
-gds = "build/mlu_tile/results/6_final.gds"
+synth = "$tile_out/results/1_2_yosys.v"
+odb = "$tile_out/results/6_final.odb"
+gds = "$tile_out/results/6_final.gds"
 
 [[mode]]
 name = "func"

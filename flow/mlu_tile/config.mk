@@ -31,6 +31,8 @@ export SYNTH_ARGS = -noabc
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# The typical corner serves only the tile's timing view, for the top's power and clock-slew checks.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # FLOORPLAN
 -include $(TILE_OUT)/floorplan/outline.mk
@@ -42,6 +44,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
+# Repair aims 15% under the Liberty slew and capacitance limits, because extracted wires load the
+# scan enable's long nets more than the flow's estimate does (the SE pins came 3% over).
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export PLACE_DENSITY ?= 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -57,5 +63,5 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/mlu_tile/post_cts.tcl
 # Hold keeps a small margin because the top's flat timing reads hold inside a tile a little worse.
-export HOLD_SLACK_MARGIN ?= 6
+export HOLD_SLACK_MARGIN ?= 8
 export SETUP_SLACK_MARGIN ?= 0

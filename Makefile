@@ -1,0 +1,69 @@
+# zugspitze-MLU build: RTL checks, both levels through the flow, sign-off and hand-off views.
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+export TMPDIR ?= /tmp
+PYTHON ?= python3
+SIGNOFF ?= signoff
+BUILD := build
+
+.PHONY: help ci bench bench-tile bench-top early early-tile early-top check-floorplan check-floorplan-fails \
+        signoff signoff-tile signoff-top own-checks handoff clean
+
+help:
+	@echo "make ci          what CI runs: lock, design, bench, mutants, tile flow to global placement, early sign-off, floorplan checks"
+	@echo "make model       protocol models in Murphi (outside CI)"
+	@echo "make signoff     both levels to GDS, the full sign-off and the project's own checks (hours)"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC under build/handoff/"
+
+# FLOW FRAGMENTS
+include flow/mlu_tile/tile.mk
+include flow/mlu/top.mk
+include model/murphi/model.mk
+include model/model_py.mk
+
+# FUNCTION
+bench: bench-tile bench-top
+
+bench-tile:
+	$(SIGNOFF) run signoff/mlu_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_mlu_tile
+
+bench-top:
+	$(SIGNOFF) run signoff/mlu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_mlu
+
+# EARLY SIGN-OFF
+early: tile-early top-early
+
+# CI
+# The tile is the main partition, so CI takes it through global placement; the top is held to its
+# constraints on its synthesized netlist.
+ci: model-test cases bench tile-place tile-guard tile-guard-bad tile-check-bad early
+
+clean:
+	rm -rf $(BUILD)/*
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+TARGETS_TOP_DB ?= build/mlu/results/6_final.odb
+TARGETS_TILE_DB ?= build/mlu_tile/results/6_final.odb
+
+targets:
+	openroad -python -no_splash -exit scripts/targets.py tile $(TARGETS_TILE_DB)
+	openroad -python -no_splash -exit scripts/targets.py top $(TARGETS_TOP_DB) --tile-database $(TARGETS_TILE_DB)
+
+# The script must refuse a top whose channel is wider than 12 um.
+targets-bad:
+	mkdir -p $(BUILD)/targets_bad
+	openroad -python -no_splash -exit tests/cases/mlu_channel_widened.py $(TARGETS_TOP_DB) $(BUILD)/targets_bad/top.odb
+	! openroad -python -no_splash -exit scripts/targets.py top $(BUILD)/targets_bad/top.odb > $(BUILD)/targets_bad/targets.log 2>&1
+	grep -q "^FAIL  channels: 6 channels, widest 13.152 um" $(BUILD)/targets_bad/targets.log
+	@echo "targets.py refused the widened channel, as it must"
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, tile first, then the command and the project's own scripts.
+signoff-tile: tile-abstract
+	$(SIGNOFF) run signoff/mlu_tile.toml -j 8 --out $(BUILD)/signoff/mlu_tile
+
+signoff-top: signoff-tile top-final
+	$(SIGNOFF) run signoff/mlu.toml -j 8 --out $(BUILD)/signoff/mlu
+
+signoff: signoff-tile signoff-top targets
