@@ -143,6 +143,11 @@ The rate is D/6, so D = 6 is the smallest depth at full rate, and D = 7 would ad
 The slot loop needs 5 or more, so D = 6 also keeps one spare slot per tile.
 D is lowered (4 to 7 is accepted) only if the cell count leaves no other choice.
 
+The first synthesis at D = 6 gave 19,522 tile cells with 5,401 flops, and the routed tile held 22,253 cells (runs 1 and 2).
+The spine synthesized to 11,695 cells with 4,661 flops (run 3); its shadow map is kept as one-hot core positions, which costs about 530 flops against a decode in E1 and keeps E1 shallow.
+Both levels lie below the estimates, and D = 7 would come nearer them, but it adds about 600 cells a tile and no rate.
+We keep D = 6, so that no logic is added only to reach a size.
+
 Tile outline
 ~~~~~~~~~~~~
 
@@ -156,6 +161,7 @@ We take the SDFHx1 scan flop (0.3645 um²) for every flop after the scan swap, I
 The outer-edge pins set a floor of 120.1 um on the core width (see `Pin edges`_), so a smaller area shortens the tile rather than narrowing it.
 For tiles of w × h the block is 4w + 50 by 2h + 49 um, which is 530 × 177 um at 120 × 64 um.
 The floorplan script sets w and h from the synthesized netlist with the same allowance, aspect and pin floor, so the outline and the 3:1 aspect are set again at the first synthesis.
+At the first synthesis this gave a tile of 121.176 × 55.620 um (run 1), shorter than planned because the cell area came out lower, and the top keeps the 3:1 aspect with a spine band of 65.5 um: the block is 535.680 × 178.740 um.
 
 
 Floorplan
@@ -266,23 +272,24 @@ Every reset is synchronous inside the design.
 A raw reset enters an ``mlu_reset_sync`` on its own clock, a two-flop synchronizer followed by a stretch that keeps the output asserted for at least 16 cycles after the synchronizer releases.
 ``test_mode`` bypasses it, so test patterns drive the raw resets directly.
 
-From the stretched core reset the spine loads one registered reset per tile, placed near that tile's inner edge, and its own reset is loaded from those registers one edge later.
-The spine therefore enters reset one edge after the tiles and leaves it one edge after them, and it never counts a ``land_free`` sent before a tile's reset.
-With K and R as in the Interface note, the planned edges are:
+From the stretched core reset the spine loads one registered reset per tile.
+The spine's own reset is the stretched reset ANDed with those registers, so the spine enters reset one edge before the tiles and leaves it on the same edge as them.
+It therefore never sends a flit to a tile in reset and never counts a ``land_free`` sent before a tile's reset.
+The protocol model showed that a spine released one edge after the tiles would still send ``land_valid`` into tiles already in reset, which is why the two are joined this way.
+With K and R as in the Interface note, the edges are:
 
 ==========================================================  =========  =======
 Event                                                       Assertion  Release
 ==========================================================  =========  =======
 synchronizer output changes                                 K+1        R+1
 stretched reset changes                                     K+2        R+18
+first edge at which the spine flops are in or out of reset  K+3        R+20
 tile reset registers change                                 K+3        R+19
 first edge at which the tile flops are in or out of reset   K+4        R+20
-spine reset register changes                                K+4        R+20
-first edge at which the spine flops are in or out of reset  K+5        R+21
 ==========================================================  =========  =======
 
 After release the spine requests a copy of the map and grants the first of its D credits once the copy has arrived.
-``mlu_egress`` counts 11 edges from the spine's release, so ``egress_credit`` is counted from edge R+32 and no earlier.
+``mlu_egress`` takes ``egress_credit`` pulses from the thirteenth edge after the spine's release, so they are counted from edge R+32 and no earlier.
 The register domain does the same on ``reg_clk`` and pushes a new copy when it leaves reset.
 
 Reset forces every clock gate open, because the enable is ORed with reset.
@@ -421,6 +428,16 @@ Protocol model
 The credit and slot protocol is model-checked in Murphi before the spine RTL is written (``make model``, ``model/murphi/``).
 A message model holds the router, the queue, the slot counters, the tiles and the egress, and a cycle model follows the E2 to E5 loop edge by edge with the stalls and bypasses stated above.
 What the models found, what they leave out and what had to be decided is recorded in the Protocol model note, and each counterexample is a testbench case.
+The decisions that bind the RTL are these:
+
+* ``ingress_credit`` is a flop loaded at E2, high when the owed count is not zero or the head advances on that edge, and every advance returns one credit, including a flit with no member and no replica.
+* The queue is strictly first in, first out, and no flit passes a blocked head.
+* A slot comes back only through ``land_free``, never after a fixed time, and the slot counter's clock gate opens on a captured ``land_free`` as well as on an advance.
+* The spine's reset is the synchronized reset together with the tile reset registers (see Reset above).
+* The east router's receive port resets with the core reset, never alone.
+
+The cycle model also showed that with the six-cycle credit loop the head never waits for a slot at D of 4 to 6, because a slot returns after five cycles and a credit after six.
+The five-cycle slot loop binds only when bank-busy holds a tile.
 
 
 Verification

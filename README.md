@@ -1,0 +1,55 @@
+# zugspitze-MLU
+
+zugspitze-MLU is the multicast receive-and-land cluster of a 64-core training accelerator.
+It takes one 336-bit flit per cycle from the cluster router over a credit link, decodes which of the cluster's eight cores are members (bitmask or rectangle of core coordinates), writes the 256-bit payload into each member core's eight scratchpad banks with SEC-DED per 64-bit word, and forwards a replica east with its route rewritten.
+It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile (`mlu_tile`) and a flat spine inside the top level `mlu`.
+
+![Tile layout](runs/tile_layout.png)
+
+*Routed `mlu_tile`, run 2 of [runs/](runs/README.rst).*
+
+## Targets and results
+
+The design is **not signed off**. Figures name the run in [runs/](runs/README.rst) that produced them; "flow" figures are the flow's own timing, not sign-off.
+
+| Target (requirements) | Measured | Source |
+| --- | --- | --- |
+| Core clock 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps | tile: +15.8 ps setup slack at sign-off; top: +25.8 ps placed, ideal clock | runs 2 and 3 |
+| Hold at SS and FF, 8 ps | tile: +1.5 ps at sign-off (SS) | run 2 |
+| Sustained rate depth/6 flits per cycle, up to one | 1000 flits per 1000 cycles at D = 6 | bench, `test=workload` |
+| Ingress to scratchpad write port at most 10 cycles | 7 cycles | bench, `test=workload` |
+| Landing depth 4 to 7, planned 6 | 6 | run 1 |
+| SLVT at most 35% in each tile and in the spine | tile 20.4%, spine 7.2% (top placement) | runs 2 and 3, `scripts/targets.py` |
+| Tile utilization 56% | 55.2% | run 2 |
+| Channels between tiles at most 12 um | 10.152 um | run 3, `scripts/targets.py` |
+| Static IR drop 3% per rail at 1.25 times peak (tile share 0.6% at workload power) | tile: 0.44% at workload power; top: not run | run 2 |
+| Scan chain within 2% of flops over chains | tile: 1,351 against 1,350.25 (+0.06%) | run 2, `scripts/check_floorplan.py` |
+| About 223,000 cells | 189,739 placed (8 x 22,253 + 11,715 spine) | runs 2 and 3 |
+| Timing closed in both modes at both corners, flat across the block | not run at the top | |
+
+## Building
+
+The tools are those of the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off and is not part of this repository. `make model` also needs Debian's `rumur`.
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | The test command: lock, design, bench, mutants and coverage at both levels, the reference model's tests, the tile through global placement with its guard, the floorplan and scan checks, and early sign-off of both levels. `.ci/run` installs what it needs and runs it. |
+| `make model` | The Murphi models of the credit and slot protocol (outside CI). |
+| `make tile-final`, `make top-final` | Each level through the flow to GDS. |
+| `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command and the project's own checks. |
+| `make handoff` | The hand-off views under `build/handoff/`. |
+
+`build/` holds every generated file and is never committed.
+
+## Documents
+
+- [doc/spec.rst](doc/spec.rst): the specification, with floorplan, clocking, reset and test structure.
+- [doc/interface.rst](doc/interface.rst): ports, registers and protocols.
+- [doc/integration.rst](doc/integration.rst): notes for chip integration.
+- [doc/design_review.rst](doc/design_review.rst): the review of the plan and what covers each finding.
+- [doc/protocol_model.rst](doc/protocol_model.rst): the Murphi models of the credit and slot protocol.
+- [runs/](runs/README.rst): the table of runs and a record of each run that decided something.
+
+## Open items
+
+OPEN
