@@ -7,7 +7,7 @@ module mlu_tb;
   localparam int TILES = 8;
   localparam int BANKS = 8;
   localparam int MAX_FLITS = 16384;
-  localparam int MAX_VERSIONS = 512;
+  localparam int MAX_VERSIONS = 1024;
   localparam int MAX_GROUPS = 4096;
   localparam int LANDING_LATENCY = 7;       // ingress cycle n to first bank offer in cycle n+7
   localparam int REPLICA_LATENCY = 3;
@@ -170,6 +170,7 @@ module mlu_tb;
   longint unsigned seed = 64'd0;
   real period_ns = 1.0;
   real reg_phase_ns = 3.07;
+  real reg_half_ns = 5.0;                   // the registers run shortens it for a while
   bit started = 1'b0;
   bit failed = 1'b0;
   int watchdog_cycles = 16000;
@@ -1754,6 +1755,41 @@ module mlu_tb;
         else enable = random_enable(phase % 3);
         map_change_with_traffic(coord, enable, phase % 2 == 1 ? PROFILE_RECTANGLE : PROFILE_BITMASK);
       end
+
+      core_sweep();
+    endtask
+
+    // Map m places tile t at core (m + 8t) mod 64, so over 64 maps every tile sits at every
+    // core. reg_clk runs at 0.9 ns here, faster than clk, because the map copy's handshake
+    // must hold for any ratio of the two asynchronous clocks and 10 ns exercises only one side.
+    task core_sweep();
+      logic [5:0] coord [TILES];
+      int ticket;
+      int first;
+      logic [31:0] value;
+      drain();
+      reg_half_ns = 0.45;
+      if (register_enable != 9'h1FF) write_register(4'h8, 32'h1FF);
+      for (int m = 0; m < 64; m++) begin
+
+        // eight writes back to back
+        for (int t = 0; t < TILES; t++) begin
+          int core = (m + 8 * t) % 64;
+          coord[t] = {2'(core / 16), 4'(core % 16)};
+          register_post(1'b1, 4'(t), 32'(coord[t]), 1'b0, ticket);
+        end
+        register_wait(ticket, value);
+        confirm_map();
+
+        // all 64 cores, then a random half of them
+        first = presented_total;
+        send(make_flit('1, 1'b0, random_below(16)));
+        send(make_flit(random64(), 1'b0, random_below(16)));
+        while (presented_total < first + 2) @(posedge clk);
+        wait_cycles(2);
+      end
+      drain();
+      reg_half_ns = 5.0;
     endtask
 
     // R2, R4, R6: core reset alone with replicas in flight and a bank held busy through it.
@@ -1990,7 +2026,7 @@ module mlu_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(reg_phase_ns);
-        forever #(5.0) reg_clk = ~reg_clk;
+        forever #(reg_half_ns) reg_clk = ~reg_clk;
       end
     join_none
 

@@ -52,4 +52,9 @@ The tools are those of the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys 
 
 ## Open items
 
-OPEN
+The design is not signed off. These are open, and each stands in `signoff/pending` where the command judges it:
+
+- The top level is placed but its clock tree, routing, GDS and full sign-off run are still to come, so flat timing across the hierarchy, the top's IR maps and the block's hand-off views do not exist yet.
+- The project's own sign-off scripts for flat timing in `sta`, the scan shift simulation through every chain and the short four-state Icarus run are not written yet. `scripts/targets.py` (SLVT share, utilization, channels, cells) and `scripts/check_floorplan.py` (floorplan and scan targets) exist and run.
+- Mutants that survive at the tile (both are listed with their reasons in [runs/02_tile_signoff.rst](runs/02_tile_signoff.rst)): `same_bank[3]` of the address generator, whose work words 1 and 2 already do, and the reset term of a landing entry's clock gate, whose entry has no reset.
+- The RTL is not frozen.
