@@ -40,7 +40,7 @@ A later change to the architecture is reviewed the same way and added here.
      - Only the register domain could fill the shadow map, by pushing a copy. After power-up the core domain hands out credits a few cycles after its reset ends, while the copy needs tens of ``clk`` cycles to come across from the 10 ns clock. The first flits are then decoded with an unset map, go to arbitrary tiles, and drive ``land_valid`` unknown in a four-state run.
      - high
      - The shadow resets with ``rst_n`` to every tile enabled and the egress disabled. On leaving reset the core domain requests a copy, and no ingress credit is granted until it has arrived.
-     - ``+test=register_reset`` with ``reg_rst_n`` ending long after ``rst_n``, four-state Icarus run after reset
+     - ``+test=register_reset`` with ``reg_rst_n`` ending long after ``rst_n``; the four-state Icarus run after reset is planned and not yet written
    * - R6
      - ``bank_busy[5]`` is held high for 40 cycles while tile 2 offers a word to bank 5, and a core reset covers 10 of those cycles. With the bank register's clock gate shut, the synchronous reset gets no clock edge, and ``bank_valid[5]`` is still high when the reset ends.
      - medium
@@ -55,7 +55,7 @@ A later change to the architecture is reviewed the same way and added here.
      - With about 3,960 ``clk`` flops, three spine chains hold about 1,320 flops each, 8% more than the 1,225 of a tile chain at the plan's flop count. Every pattern would then shift for the spine's length rather than the tiles'.
      - medium
      - Four spine chains of about 990 flops, counted again from the tile chain length measured at the first synthesis. The top exposes 37 chains.
-     - chain-balance script in CI, scan shift simulation on the final netlist
+     - chain-balance check in CI (``scripts/check_floorplan.py``); the scan shift simulation on the final netlist is planned and not yet written
 
 The budget pass recomputed the tile and block outline, the pin counts on every edge, the spine band's tracks, the one-cycle spine paths at SS with derates and uncertainty, the port budgets and the IR split, and showed no further fault.
 It noted that a 120 × 64 um tile sits near 51% utilization at the estimated cell area, so the tile outline and the 3:1 aspect are set again at the first synthesis (Specification, Tile outline).

@@ -381,7 +381,8 @@ Between the levels
 ~~~~~~~~~~~~~~~~~~
 
 The tile's own budgets are not locked.
-Flat timing across the hierarchy is our own script and judges them.
+Flat timing across the hierarchy is to be our own script and the judge of them; it is not written yet.
+The inputs from the spine also carry a minimum input delay of 25 ps, the fast-corner clock-to-output of the spine's scan flops, which took 542 hold buffers out of each tile (run 2).
 
 ============================================  ================  ===============
 Tile port                                     Outside the tile  Inside the tile

@@ -41,3 +41,25 @@ Hold is at the worst of SS and FF.
      - 0
      - 3,595
      - `Tile sign-off, first full run <02_tile_signoff.rst>`_
+   * - 3
+     - ``mlu``
+     - e6fa020
+     - placement
+     - +25.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - not run
+     - `Top placement <03_top_placement.rst>`_
+   * - 4
+     - ``mlu_tile``
+     - 63f72a4
+     - sign-off
+     - +14.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 3,651
+     - `Tile with repair margins <04_tile_margins.rst>`_
