@@ -14,18 +14,18 @@ The design is **not signed off**. Figures name the run in [runs/](runs/README.rs
 
 | Target (requirements) | Measured | Source |
 | --- | --- | --- |
-| Core clock 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps | tile: +14.9 ps setup slack at sign-off; top: +25.8 ps placed, ideal clock | runs 4 and 3 |
-| Hold at SS and FF, 8 ps | tile: +4.4 ps at sign-off (worst corner) | run 4 |
-| Sustained rate depth/6 flits per cycle, up to one | 1000 flits per 1000 cycles at D = 6 | bench, `test=workload` |
-| Ingress to scratchpad write port at most 10 cycles | 7 cycles | bench, `test=workload` |
-| Landing depth 4 to 7, planned 6 | 6 | run 1 |
-| SLVT at most 35% in each tile and in the spine | tile 19.7%, spine 7.2% (top floorplan) | runs 4 and 3, `scripts/targets.py` |
-| Tile utilization 56% | 56.1% | run 4 |
-| Channels between tiles at most 12 um | 10.152 um | run 3, `scripts/targets.py` |
-| Static IR drop 3% per rail at 1.25 times peak (tile share 0.6% at workload power) | tile: 0.42% at workload power; top: not run | run 4 |
-| Scan chain within 2% of flops over chains | tile: 1,351 against 1,350.25 (+0.06%) | run 4, `scripts/check_floorplan.py` |
-| About 223,000 cells | 195,875 (8 x 23,020 routed tile cells + 11,715 spine cells at the top's floorplan) | runs 4 and 3 |
-| Timing closed in both modes at both corners, flat across the block | tile: sign-off slack met in both modes at SS, TT and FF, with 52 slew misses on scan enable pins; top and flat timing: not run | run 4 |
+| Core clock 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps | tile: +14.9 ps setup slack at sign-off; top: +25.8 ps placed, ideal clock | runs 4 (63f72a4) and 3 (e6fa020) |
+| Hold at SS and FF, 8 ps | tile: +4.4 ps at sign-off (worst corner) | run 4 (63f72a4) |
+| Sustained rate depth/6 flits per cycle, up to one | 1000 flits per 1000 cycles at D = 6 | bench `test=workload`, sign-off of run 4 (63f72a4) |
+| Ingress to scratchpad write port at most 10 cycles | 7 cycles | bench `test=workload`, sign-off of run 4 (63f72a4) |
+| Landing depth 4 to 7, planned 6 | 6 | run 1 (3531ea9) |
+| SLVT at most 35% in each tile and in the spine | tile 19.7%, spine 7.2% (top floorplan) | runs 4 (63f72a4) and 3 (e6fa020), `scripts/targets.py` |
+| Tile utilization 56% | 56.1% | run 4 (63f72a4) |
+| Channels between tiles at most 12 um | 10.152 um | run 3 (e6fa020), `scripts/targets.py` |
+| Static IR drop 3% per rail at 1.25 times peak (tile share 0.6% at workload power) | tile: 0.42% at workload power; top: not run | run 4 (63f72a4) |
+| Scan chain within 2% of flops over chains | tile: 1,351 against 1,350.25 (+0.06%) | run 4 (63f72a4), `scripts/check_floorplan.py` |
+| About 223,000 cells | 195,875 (8 x 23,020 routed tile cells + 11,715 spine cells at the top's floorplan) | runs 4 (63f72a4) and 3 (e6fa020) |
+| Timing closed in both modes at both corners, flat across the block | tile: sign-off slack met in both modes at SS, TT and FF, with 52 slew misses on scan enable pins; top and flat timing: not run | run 4 (63f72a4) |
 
 ## Building
 
