@@ -79,6 +79,13 @@ set_input_delay {*}$register -min 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$register -max 200 [get_ports {scan_out[36]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[36]}]
 
+# The flow's own run leaves scan_en and test_mode free, so that shift paths get hold repair. Their setup is
+# a shift path at 10 ns, which the spine's 0.5 ns tree would otherwise make a 1 ns path from the mean arrival
+# to early clock gates, so the flow bounds it by the shift period. Both modes hold the two ports by case analysis.
+if {![info exists test_ports_held]} {
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}]
+}
+
 # RESETS
 # Raw resets may come from a source on another clock, and each enters a two-flop synchronizer.
 # They are bounded by one core period instead of being timed, and have no hold check.

@@ -6,6 +6,10 @@ synth = "build/mlu/results/1_2_yosys.v"
 odb = "build/mlu/results/6_final.odb"
 gds = "build/mlu/results/6_final.gds"
 
+# The early check in CI points this at views written from the placed tile.
+[vars]
+tile_views = "build/mlu_tile/views"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mlu_func.sdc"]
@@ -17,9 +21,9 @@ sdc = ["constraints/mlu_shift.sdc"]
 # TILES
 [[macro]]
 name = "mlu_tile"
-lef = "build/mlu_tile/views/mlu_tile.lef"
+lef = "${tile_views}/mlu_tile.lef"
 gds = "build/mlu_tile/results/6_final.gds"
-lib = { slow = "build/mlu_tile/views/mlu_tile_slow.lib", typical = "build/mlu_tile/views/mlu_tile_typical.lib", fast = "build/mlu_tile/views/mlu_tile_fast.lib" }
+lib = { slow = "${tile_views}/mlu_tile_slow.lib", typical = "${tile_views}/mlu_tile_typical.lib", fast = "${tile_views}/mlu_tile_fast.lib" }
 
 # DRIVERS AND LOADS
 [[timing.port]]
@@ -112,3 +116,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_en"]
 stage = "layout"
 reason = "the scan script swaps every spine flop for a scan flop after synthesis, joins SE to scan_en and stitches four clk chains and one reg_clk chain, which the RTL ties low"
+
+# POWER
+# Peak power is the sustained broadcast run's, over the 2,000-cycle window in which the bench measures the rate.
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

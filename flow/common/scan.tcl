@@ -219,9 +219,10 @@ proc scan_port_location {port} {
 }
 
 # Chains are stitched for each clock domain, whose entry in domains gives its clock port and its number of
-# chains, numbered on from the previous domain's. Each scan_in and scan_out port gets a buffer of its own.
-# The record gives each chain's length and whether the shifted data comes out inverted (SDFH has only QN).
-proc scan_stitch {domains record {first_stages {}}} {
+# chains, numbered on from the previous domain's and starting at first_chain. Each scan_in and scan_out port
+# gets a buffer of its own. The record gives each chain's length and whether the shifted data comes out
+# inverted (SDFH has only QN).
+proc scan_stitch {domains record {first_stages {}} {first_chain 0}} {
   set block [ord::get_db_block]
   set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
@@ -237,7 +238,7 @@ proc scan_stitch {domains record {first_stages {}}} {
   # Port buffers take the flops' Vt.
   set ::scan_buffer_cell BUFx2$suffix
 
-  set chain 0
+  set chain $first_chain
   set chains {}
   foreach {clock count} $domains {
     set members {}

@@ -62,6 +62,9 @@ export SCAN_RECORD = $(TOP_OUT)/scan_chains.json
 # CLOCK TREE
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/mlu/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+# The tile branch and the spine's tree are brought level by buffers in series at the earlier one's root.
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export TILE_CLOCK_SPAN = 150
 # Port budgets follow the built tree, so timing is repaired in POST_CTS_TCL after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/mlu/post_cts.tcl

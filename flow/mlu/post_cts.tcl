@@ -1,10 +1,202 @@
+source /opt/signoff/sdc.tcl
+
+# TILE INSERTION DELAY
+# Each tile's registers sit behind its own tree, whose delay the tile's slow view gives as the earliest and latest
+# clock tree path. Their midpoint is the delay from a tile's clock pin to its registers' mean arrival.
+set view ""
+foreach file $::env(SLOW_LIB_FILES) {
+  if {[string match *mlu_tile* [file tail $file]]} {
+    set view $file
+  }
+}
+set stream [open $view]
+set text [read $stream]
+close $stream
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $text -> earliest]
+    || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $text -> latest]} {
+  utl::error FLW 911 "$view gives no clock tree path for the tile's clock pin"
+}
+set tile_insertion [expr {($earliest + $latest) / 2}]
+
+# ARRIVALS
+# Both figures are midway between early and late at the slow corner, in ps, as the port budgets count them.
+proc spine_arrival {} {
+  estimate_parasitics -placement
+  return [mean_clock_arrival clk slow]
+}
+
+proc tile_pin_arrivals {} {
+  set arrivals {}
+  foreach name $::tile_clock_pins {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+    lappend arrivals [sta::time_sta_ui [dict get $times clk slow]]
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# BUFFERS BY HAND
+# The resizer's insert_buffer stops on the parasitics of nets just edited here (EST-0104), so clock buffers are
+# added in the database. Each drives the named pins from the net that they were on.
+proc add_buffer {pins master name location} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set iterms {}
+  foreach pin $pins {
+    set split [string last / $pin]
+    lappend iterms [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
+  }
+  set input [[lindex $iterms 0] getNet]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  if {$input ne "NULL"} {
+    [$inst findITerm A] connect $input
+  }
+  [$inst findITerm Y] connect $output
+  $inst setLocation {*}[lmap value $location {expr {round($value * $units)}}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# TILE BRANCH
+# The eight tile pins get a balanced tree of their own: a buffer between each column's north and south pins,
+# then one between each pair of columns and one at the middle, fed from a root at the clock port. Wires longer
+# than TILE_CLOCK_SPAN get repeaters, since an unbroken 270 um wire took 174 ps. The tree builder's own H-tree
+# over these pins spread their arrivals by 127 ps.
+proc repeat {pin from to name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $::env(TILE_CLOCK_SPAN))}]
+  for {set stage $count} {$stage > 0} {incr stage -1} {
+    set share [expr {double($stage) / ($count + 1)}]
+    set where [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    set pin "[[add_buffer [list $pin] $::env(CTS_BUF_LIST) ${name}_$stage $where] getName]/A"
+  }
+  return $pin
+}
+
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+set spine_root_pins {}
+foreach iterm [$clock_net getITerms] {
+  lappend spine_root_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set columns {}
+foreach name $::tile_clock_pins {
+  lassign [split $name /] inst pin
+  set box [[[$block findInst $inst] findITerm $pin] getBBox]
+  dict lappend columns [$box xCenter] [list $name [expr {[$box yCenter] / double($units)}]]
+}
+set nodes {}
+foreach x [lsort -integer [dict keys $columns]] {
+  set pins [lmap entry [dict get $columns $x] {lindex $entry 0}]
+  set ys [lmap entry [dict get $columns $x] {lindex $entry 1}]
+  lappend nodes [list $pins [expr {$x / double($units)}] [mean $ys]]
+}
+set level 0
+while 1 {
+  set parents {}
+  set index 0
+  foreach node $nodes {
+    lassign $node pins x y
+    set inst [add_buffer $pins $::env(CTS_BUF_LIST) tile_clock_${level}_$index [list $x $y]]
+    lappend parents [list "[$inst getName]/A" $x $y]
+    incr index
+  }
+  if {[llength $parents] == 1} break
+  set nodes {}
+  set index 0
+  foreach {first second} $parents {
+    if {$second eq ""} {
+      lappend nodes [list [list [lindex $first 0]] {*}[lrange $first 1 2]]
+      continue
+    }
+    set middle [list [expr {([lindex $first 1] + [lindex $second 1]) / 2}] [expr {([lindex $first 2] + [lindex $second 2]) / 2}]]
+    set pins {}
+    foreach child [list $first $second] side {0 1} {
+      lappend pins [repeat [lindex $child 0] $middle [lrange $child 1 2] tile_clock_repeat_${level}_${index}_$side]
+    }
+    lappend nodes [list $pins {*}$middle]
+    incr index
+  }
+  incr level
+}
+
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_location [list [expr {[$port_box xMax] / double($units) + 2.0}] [expr {[$port_box yMin] / double($units)}]]
+lassign [lindex $parents 0] top x y
+set root [add_buffer [list [repeat $top $port_location [list $x $y] tile_clock_repeat_root]] $::env(CTS_BUF_LIST) \
+  tile_clock_root $port_location]
+[$root findITerm A] connect $clock_net
+
+# BALANCE
+# The tile pins must lead the spine's registers by the tile's insertion delay, so that both levels share one mean
+# arrival. Whichever side is early gets buffers in series at its root, one at a time, until the next would not
+# bring the two closer.
+set spine [spine_arrival]
+set tiles [mean [tile_pin_arrivals]]
+set error [expr {$tiles + $tile_insertion - $spine}]
+utl::info FLW 912 [format "Before balancing: spine %.1f ps, tile pins %.1f ps, tile insertion %.1f ps, tiles late by %.1f ps." \
+  $spine $tiles $tile_insertion $error]
+if {$error < 0} {
+  set delayed [list tile_clock_root/A]
+  set side tile
+} else {
+  set delayed $spine_root_pins
+  set side spine
+}
+for {set stage 0} {$stage < 40} {incr stage} {
+  set added [add_buffer $delayed $::env(CLOCK_DELAY_CELL) ${side}_clock_delay_$stage $port_location]
+  set spine [spine_arrival]
+  set tiles [mean [tile_pin_arrivals]]
+  set next [expr {$tiles + $tile_insertion - $spine}]
+  if {abs($next) >= abs($error)} {
+    remove_buffer $added
+    break
+  }
+  set error $next
+}
+set spine [spine_arrival]
+set arrivals [tile_pin_arrivals]
+set tiles [mean $arrivals]
+utl::info FLW 913 [format "After balancing with %d buffers: spine %.1f ps, tile pins %.1f to %.1f ps (mean %.1f), tile registers %.1f ps." \
+  $stage $spine [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $tiles [expr {$tiles + $tile_insertion}]]
+
 # PORT BUDGETS
 # The SDC is read again now that the tree is built, so port delays count from the registers' mean arrival.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
 # REPAIR
+# The ingress and reset inputs need many hold buffers against the 0.57 ns tree, more than the default fifth of the
+# instance count that repair may add.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -5,6 +5,7 @@ TOP_FLOOR = $(TOP_OUT)/floorplan
 TOP_HANDOFF = $(TOP_OUT)/handoff
 TOP_TRACKS = $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 TOP_SOURCES ?= signoff/mlu.bumps.toml
+TOP_CORES ?= 6
 TILE_LEF ?= build/mlu_tile/views/mlu_tile.lef
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command line.
@@ -18,7 +19,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 	LOG_DIR=$(abspath $(TOP_OUT)/logs) \
 	REPORTS_DIR=$(abspath $(TOP_OUT)/reports) \
 	OBJECTS_DIR=$(abspath $(TOP_OUT)/objects) \
-	NUM_CORES=4 \
+	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	$(TOP_FLOW_ARGS)
 
@@ -41,8 +42,9 @@ top-netlist: $(TOP_OUT)/mlu_tile_ports.sv
 	$(TOP_FLOW) $(abspath $(TOP_RESULTS))/1_2_yosys.v
 
 # EARLY SIGN-OFF
-top-early: top-netlist
-	signoff run signoff/mlu.toml --early $(TOP_RESULTS)/1_2_yosys.v
+# CI places the tile but does not route it, so the top's netlist is judged against views of the placed tile.
+top-early: top-netlist tile-placed-views
+	signoff run signoff/mlu.toml --early $(TOP_RESULTS)/1_2_yosys.v -D tile_views=$(TILE_PLACED_VIEWS)
 
 # FLOORPLAN
 $(TOP_FLOOR)/floorplan.tcl: $(TOP_RESULTS)/1_synth.odb flow/mlu/floorplan.py
