@@ -63,3 +63,14 @@ Hold is at the worst of SS and FF.
      - 0
      - 3,651
      - `Tile with repair margins <04_tile_margins.rst>`_
+   * - 5
+     - ``mlu``
+     - afdfde7
+     - detailed route
+     - +1.6
+     - 0
+     - -34.4
+     - 0
+     - 0
+     - not run
+     - `Top clock tree and route <05_top_route.rst>`_

@@ -14,8 +14,8 @@ The design is **not signed off**. Figures name the run in [runs/](runs/README.rs
 
 | Target (requirements) | Measured | Source |
 | --- | --- | --- |
-| Core clock 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps | tile: +14.9 ps setup slack at sign-off; top: +25.8 ps placed, ideal clock | runs 4 (63f72a4) and 3 (e6fa020) |
-| Hold at SS and FF, 8 ps | tile: +4.4 ps at sign-off (worst corner) | run 4 (63f72a4) |
+| Core clock 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps | tile: +14.9 ps setup slack at sign-off; top: +1.6 ps after global route, flow's own timing | runs 4 (63f72a4) and 5 (afdfde7) |
+| Hold at SS and FF, 8 ps | tile: +4.4 ps at sign-off (worst corner); top: -34.4 ps at FF on 548 tile input ports, flow's own timing | runs 4 (63f72a4) and 5 (afdfde7) |
 | Sustained rate depth/6 flits per cycle, up to one | 1000 flits per 1000 cycles at D = 6 | bench `test=workload`, sign-off of run 4 (63f72a4) |
 | Ingress to scratchpad write port at most 10 cycles | 7 cycles | bench `test=workload`, sign-off of run 4 (63f72a4) |
 | Landing depth 4 to 7, planned 6 | 6 | run 1 (3531ea9) |
@@ -54,7 +54,9 @@ The tools are those of the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys 
 
 The design is not signed off. These are open, and each stands in `signoff/pending` where the command judges it:
 
-- The top level is placed but its clock tree, routing, GDS and full sign-off run are still to come, so flat timing across the hierarchy, the top's IR maps and the block's hand-off views do not exist yet.
+- The top level is routed with no DRC violation, but its finish step, GDS and full sign-off run are still to come, and 548 tile input ports miss hold at FF (run 5). Flat timing across the hierarchy, the top's IR maps and the block's hand-off views do not exist yet.
+- The tile's sign-off is OPEN on 52 scan enable pins over the slew limit (run 4); a scripted ECO on the routed tile is the next step.
+- The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin; it stands in `signoff/pending` with a 'tool:' reason, and the tile's own electrical check stands in for it.
 - The project's own sign-off scripts for flat timing in `sta`, the scan shift simulation through every chain and the short four-state Icarus run are not written yet. `scripts/targets.py` (SLVT share, utilization, channels, cells) and `scripts/check_floorplan.py` (floorplan and scan targets) exist and run.
 - Mutants that survive at the tile (both are listed with their reasons in [runs/02_tile_signoff.rst](runs/02_tile_signoff.rst)): `same_bank[3]` of the address generator, whose work words 1 and 2 already do, and the reset term of a landing entry's clock gate, whose entry has no reset.
 - The RTL is not frozen.
