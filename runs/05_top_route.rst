@@ -41,4 +41,14 @@ The 548 endpoints that still miss hold at FF are all ``tileT_*`` inputs (469 ``d
 Their clock paths part at the port and run about 0.57 ns on each side, so the 5% derates cost 50 to 60 ps against budgets that the tile meets by 1 to 2 ps, and setup on the same ports is -2.3 ps, so moving the tiles' clock cannot fix both.
 The next run taps each tile's clock from the spine's tree near the tile, to share most of the clock path, and keeps run 4's larger hold margin inside the tile.
 
-Not run: the finish step, GDS and the top's sign-off. A timing check of our own on the route guides read worse than the flow's repair (SS setup -27.7 ps, hold -85.5 ps on scan inputs); the extracted sign-off run is to settle it.
+The finish step then stopped on the grid:
+
+.. code-block:: text
+
+   [WARNING PSM-0039] Unconnected instance FILLER_0_9894/VSS at location (534.870um, 0.000um).
+   [WARNING PSM-0039] Unconnected instance PHY_EDGE_ROW_0_5_Right_1376/VSS at location (535.626um, 0.000um).
+   [ERROR PSM-0069] Check connectivity failed on VSS.
+
+Rows are left at the die's south edge, beside the tiles, where no VSS strap reaches them; the floorplan must cut those rows or the grid must reach them.
+
+Not run: GDS and the top's sign-off. A timing check of our own on the route guides read worse than the flow's repair (SS setup -27.7 ps, hold -85.5 ps on scan inputs); the extracted sign-off run is to settle it.

@@ -54,7 +54,7 @@ The tools are those of the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys 
 
 The design is not signed off. These are open, and each stands in `signoff/pending` where the command judges it:
 
-- The top level is routed with no DRC violation, but its finish step, GDS and full sign-off run are still to come, and 548 tile input ports miss hold at FF (run 5). Flat timing across the hierarchy, the top's IR maps and the block's hand-off views do not exist yet.
+- The top level is routed with no DRC violation, but its finish step stops on fill and edge cells at the die's south edge that reach no VSS strap, so its GDS and full sign-off run are still to come, and 548 tile input ports miss hold at FF (run 5). Flat timing across the hierarchy, the top's IR maps and the block's hand-off views do not exist yet.
 - The tile's sign-off is OPEN on 52 scan enable pins over the slew limit (run 4); a scripted ECO on the routed tile is the next step.
 - The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin; it stands in `signoff/pending` with a 'tool:' reason, and the tile's own electrical check stands in for it.
 - The project's own sign-off scripts for flat timing in `sta`, the scan shift simulation through every chain and the short four-state Icarus run are not written yet. `scripts/targets.py` (SLVT share, utilization, channels, cells) and `scripts/check_floorplan.py` (floorplan and scan targets) exist and run.
