@@ -52,7 +52,7 @@ The ``tileT_*`` ports of each tile sit on the die edge directly over that tile's
 Each tile's ports are grouped by bank, 86 pins for each of the eight banks (valid, address, data, busy) and 70 for the descriptor port, in 18 slots of about 6.7 um with an M5 strap pair between neighbouring slots.
 Exact positions come from the block GDS and, for the tiles, from the tile LEF.
 
-The keep-out is 24 × 24 um at x = 506 to 530, y = 76.5 to 100.5, centred on the east edge.
+The keep-out is 24 × 24 um at x = 511.68 to 535.68, y = 77.37 to 101.37, centred on the east edge.
 It is kept for the cluster's thermal diode and process monitor.
 The block places no cells there, routes no signal on M1 to M7 over it and puts no bump over it.
 The block's M8 and M9 power straps may cross it.
@@ -68,8 +68,10 @@ It may present a flit only while it holds a credit, and a flit without a credit 
 * The credit loop is six cycles, and the router's share is four of them.
   A flit captured at edge n returns its credit at edge n+2, so ``ingress_credit`` is high in cycle n+3, and for full rate the router must present the flit that this credit pays for no later than cycle n+6.
 * A router share of r cycles gives a loop of 2 + r and a rate of min(D, 2 + r) / (2 + r), so a router that takes five cycles gives 6/7 at D = 6.
-* The router's credit count must be reset with the block's ``rst_n`` and start from zero.
-  The block returns D credits, one per cycle, once its own reset has ended and its map copy has arrived.
+* The router's credit count must be reset with the block's ``rst_n`` and start from zero at edge R+32, where R is the first edge at which the block samples ``rst_n`` high.
+  From the edge that first samples ``rst_n`` low until edge R+32 the router must present no flit and ignore ``ingress_credit``, because the block may still return credits from before the reset for up to five cycles after it samples ``rst_n`` low.
+  A router reset at once by a one-cycle ``rst_n`` would otherwise count two or more of those credits, and later hold more credits than the block has queue entries.
+* The block returns D credits, one per cycle, once edge R+32 has passed, its own reset has ended and its map copy has arrived, so the first is high in cycle R+33 at the earliest.
 
 Resetting the block alone while the router keeps its credits leaves the router with credits that the block no longer counts, so the two resets must not be separated.
 

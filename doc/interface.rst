@@ -42,13 +42,18 @@ Each raw reset is sampled by a two-flop synchronizer on its own clock and then s
   The same holds for ``reg_rst_n`` and ``reg_clk``.
 * Let R be the first edge of ``clk`` at which ``rst_n`` is sampled high after a reset.
   The core domain leaves reset no later than edge R+24.
-  ``egress_credit`` pulses are counted from edge R+32, and the east router must not send its first credit before cycle R+32.
-  Pulses on ``egress_credit`` before that are ignored.
+  Edge R+32 opens both links again.
+  The block raises its first ``ingress_credit`` after a reset no earlier than cycle R+33, and counts ``egress_credit`` pulses from edge R+32.
 * The spine enters reset one edge before the tiles and leaves it on the same edge, so it never sends a flit to a tile in reset and never counts a ``land_free`` sent before a tile's reset.
 * While its domain is in reset no port accepts a transfer: ``ingress_credit``, ``egress_valid``, ``desc_ready``, every ``bank_valid`` and ``reg_ack`` are low, and ``ingress_valid``, ``desc_valid``, ``bank_busy``, ``egress_credit`` and ``reg_req`` are ignored (a held ``reg_req`` or ``desc_valid`` is served once the reset ends).
 * Let K be the first edge at which ``rst_n`` is sampled low.
   The core domain is in reset from edge K+5 at the latest, and every output on ``clk`` other than ``scan_out`` is then low or zero until the first cycle after the reset ends.
   The register domain behaves alike on ``reg_clk``.
+* The cluster router and the east router are reset with ``rst_n`` and count their credits from zero at edge R+32.
+  From edge K until edge R+32 they must send nothing (``ingress_valid`` and ``egress_credit`` low) and ignore ``ingress_credit`` and ``egress_valid``, because the block may still send credits and replicas from before the reset until edge K+5.
+  Pulses on ``egress_credit`` before edge R+32 are ignored.
+* A descriptor write taken between edge K and the reset is lost, because the reset clears every descriptor.
+  Bank writes sent before edge K+6 are writes of flits that arrived before the reset, and the scratchpad may keep or drop them.
 
 What each reset does alone:
 
@@ -469,7 +474,7 @@ Where requests meet
    * - Register reset alone in mid-traffic
      - The registers return to their reset values and are copied to the core domain. No flit is lost. Flits are decoded with the old map until the copy arrives.
    * - First cycle after a core reset ends
-     - The descriptor port takes a write in the first cycle in which ``desc_ready`` is high. The first flit may be presented in the cycle after the router sees its first credit. An ``egress_credit`` pulse in cycle R+32 is counted.
+     - The descriptor port takes a write in the first cycle in which ``desc_ready`` is high. The first ``ingress_credit`` is high in cycle R+33 at the earliest, and the first flit may be presented in the cycle after the router sees it. An ``egress_credit`` pulse in cycle R+32 is counted.
    * - First cycle after a register reset ends
      - A request raised in the first cycle after ``reg_rst_n`` rises, or held through the reset, is acknowledged once the register logic leaves reset.
 

@@ -167,23 +167,23 @@ At the first synthesis this gave a tile of 121.176 × 55.620 um (run 1), shorter
 Floorplan
 ---------
 
-The block is 530 × 177 um (2.99:1).
+The block is 535.680 × 178.740 um (3.00:1), as ``flow/mlu/floorplan.py`` derives it from the tile's outline (121.176 × 55.620 um).
 Coordinates are in um from the south-west corner.
 
-===================================================  ==================  ==============
-Region                                               x                   y
-===================================================  ==================  ==============
-tile T = 0 to 3, north row, R0, outer edge north     10 + 130T to        112 to 176
-                                                     130 + 130T
-tile T = 4 to 7, south row, MX, outer edge south     10 + 130(T - 4) to  1 to 65
-                                                     130 + 130(T - 4)
-spine band                                           0 to 530            65 to 112
-keep-out                                             506 to 530          76.5 to 100.5
-===================================================  ==================  ==============
+===================================================  =======================  ==================
+Region                                               x                        y
+===================================================  =======================  ==================
+tile T = 0 to 3, north row, R0, outer edge north     10.368 + 131.328T,       122.120 to 177.740
+                                                     121.176 wide
+tile T = 4 to 7, south row, MX, outer edge south     10.368 + 131.328(T - 4), 1.000 to 56.620
+                                                     121.176 wide
+spine band                                           0 to 535.680             56.620 to 122.120
+keep-out                                             511.680 to 535.680       77.370 to 101.370
+===================================================  =======================  ==================
 
-Widths add up as 10 + 4 × 120 + 3 × 10 + 10 = 530, and heights as 2 × (1 + 64) + 47 = 177.
-The channels between tiles are 10 um (12 at most) and hold no cells.
-The west and east margins of 10 um carry top-level wiring to the pins.
+Widths add up as 10.368 + 4 × 121.176 + 3 × 10.152 + 10.152 = 535.680, and heights as 2 × (1 + 55.620) + 65.500 = 178.740.
+The channels between tiles are 10.152 um (12 at most) and hold no cells.
+The west and east margins of about 10 um carry top-level wiring to the pins.
 Each tile's outer edge is 1 um inside the die, so the top reaches the tile pins with short stubs.
 One tile LEF serves both rows, with the outer edge as its north side.
 

@@ -8,6 +8,7 @@ module mlu_egress
   input  logic                  send,
   input  logic [FLIT_WIDTH-1:0] replica_flit,
   output logic                  credit_available,
+  output logic                  links_open,        // edge R+32 reached after a core reset
   output logic                  egress_valid,
   output logic [FLIT_WIDTH-1:0] egress_flit,
   input  logic                  egress_credit
@@ -30,6 +31,7 @@ module mlu_egress
 
   // START
   assign counting = start_count == START_EDGES;
+  assign links_open = counting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -15,6 +15,7 @@ module mlu_register_port
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
+  input  logic                         links_open,
   output logic [TILES*ROUTE_WIDTH-1:0] tile_core,       // one-hot core of each tile
   output logic [ROUTE_WIDTH-1:0]       local_cores,
   output logic [TILES-1:0]             tile_enable,
@@ -191,9 +192,11 @@ module mlu_register_port
 
   assign shadow_load = push_request_seen & !push_ack;
 
-  // The request for the first copy rises when the reset ends. A push that
-  // was already up may hold a map from before the reset, so it is loaded but
-  // not counted, and only a push seen to rise after the request counts.
+  // The request for the first copy waits until the links open at edge R+32,
+  // so the first ingress credit can never leave before the router counts it.
+  // A push that was already up may hold a map from before the reset, so it is
+  // loaded but not counted, and only a push seen to rise after the request
+  // counts.
   assign map_arrived = shadow_load & copy_armed;
 
   always_ff @(posedge clk) begin
@@ -205,7 +208,7 @@ module mlu_register_port
     end else begin
       push_ack <= push_request_seen;
       map_ready <= map_ready | map_arrived;
-      copy_request <= !(map_ready | map_arrived);
+      copy_request <= links_open & !(map_ready | map_arrived);
       copy_armed <= copy_request & (copy_armed | !push_request_seen);
     end
   end

@@ -48,6 +48,7 @@ module mlu_spine
   logic [TILES-1:0]             tile_enable;
   logic                         egress_enable;
   logic                         map_arrived;
+  logic                         links_open;
   logic [TILES-1:0]             members;
   logic [ROUTE_WIDTH-1:0]       replica_route;
   logic                         replica;
@@ -124,6 +125,7 @@ module mlu_spine
     .clk(clk),
     .rst_n(spine_rst_n),
     .scan_en(scan_en),
+    .links_open(links_open),
     .tile_core(tile_core),
     .local_cores(local_cores),
     .tile_enable(tile_enable),
@@ -222,6 +224,7 @@ module mlu_spine
     .send(send_replica),
     .replica_flit(replica_flit),
     .credit_available(egress_credit_available),
+    .links_open(links_open),
     .egress_valid(egress_valid),
     .egress_flit(egress_flit),
     .egress_credit(egress_credit)
