@@ -56,6 +56,21 @@ A later change to the architecture is reviewed the same way and added here.
      - medium
      - Four spine chains of about 990 flops, counted again from the tile chain length measured at the first synthesis. The top exposes 37 chains.
      - chain-balance check in CI (``scripts/check_floorplan.py``); the scan shift simulation on the final netlist is planned and not yet written
+   * - R9
+     - ``rst_n`` is low for one cycle (sampled at edge K) while flits arrive at full rate with D = 6. The block still returns credits from before the reset until K+5, and if it asks for its map copy as soon as the core domain leaves reset, a fast ``reg_clk`` brings the first new credit back before R+32. A router reset at K then counts credits that the block does not, and ends with more or fewer than D. A descriptor write taken just before the reset acts may also be expected to survive it.
+     - high
+     - Both routers are reset with ``rst_n``, send nothing and ignore the block from K until edge R+32, and count from zero there. The core domain asks for its map copy only at R+32, so the first ``ingress_credit`` is high no earlier than cycle R+33. The Interface note states that a descriptor write taken between K and the reset is lost.
+     - ``+test=short_reset`` (one-cycle ``rst_n`` at full rate with ``reg_clk`` at 0.9 ns, no credit, replica or bank write from cycle K+6 to R+32, descriptor writes in cycles K to K+4 read as cleared, D credits after the drain), the same link check after every reset in every run
+   * - R10
+     - Software writes a tile's ``COORDT`` and then ``ENABLE`` and, once both are acknowledged, presents a flit for the newly enabled tile. The acknowledge shows only that the register has changed. The core domain decodes with a shadow copy that follows some cycles later, so that flit can still be decoded with the old map and dropped.
+     - medium
+     - ``STATUS.PENDING`` is set when a copy is owed and cleared once the core domain has acknowledged the last copy. Software polls it to zero, and every flit presented after that read is decoded with the new map.
+     - ``+test=registers`` (STATUS read right after the enable, a flit for that tile alone presented as soon as ``PENDING`` reads 0 and checked to land, and a flit after a disable checked not to, with ``reg_clk`` at 10 ns and at 0.9 ns). This probe still passed on a copy with ``PENDING`` tied to 0, because the shadow loads about three cycles after the push, sooner than a flit presented after the STATUS read is decoded. The sweep of eight back-to-back writes in the same run fails on that copy.
+   * - R11
+     - The plan gave a descriptor's x and y counts without units, without a meaning for zero and without the cursor's position after the last row. With base 0, stride 1, x count 8, y count 2 and row stride 64, the ninth flit could be read to land at 32 or at 64, and the seventeenth at 128 or back at 0.
+     - medium
+     - The Interface note gives x count in flits and y count in rows, takes 0 as 256, and returns the cursor to base after the last row.
+     - ``+test=descriptors`` (third, ninth and seventeenth flit of that descriptor, the 257th flit with x count 0 and with y count 0, each word checked at its bank and bank address), model tests in ``model/test_mlu_model.py``
 
 The budget pass recomputed the tile and block outline, the pin counts on every edge, the spine band's tracks, the one-cycle spine paths at SS with derates and uncertainty, the port budgets and the IR split, and showed no further fault.
 It noted that a 120 × 64 um tile sits near 51% utilization at the estimated cell area, so the tile outline and the 3:1 aspect are set again at the first synthesis (Specification, Tile outline).

@@ -156,6 +156,30 @@ def test_rows_and_return_to_base():
     ]
 
 
+def test_counts_are_flits_per_row_and_rows():
+    stream = address_stream(descriptor(base=0, stride=1, x_count=8, y_count=2, row_stride=64), 17)
+    assert stream[2] == [8, 9, 10, 11]
+    assert stream[8] == [64, 65, 66, 67]
+    assert stream[16] == [0, 1, 2, 3]
+    assert [(bank_of(address), bank_address(address)) for address in stream[2]] == [(0, 1), (1, 1), (2, 1), (3, 1)]
+    assert [(bank_of(address), bank_address(address)) for address in stream[8]] == [(0, 8), (1, 8), (2, 8), (3, 8)]
+    assert [(bank_of(address), bank_address(address)) for address in stream[16]] == [(0, 0), (1, 0), (2, 0), (3, 0)]
+
+
+def test_x_count_zero_is_a_row_of_256_flits():
+    stream = address_stream(descriptor(base=0x1000, stride=1, x_count=0, y_count=2, row_stride=0x2000), 257)
+    assert stream[255] == [0x13FC, 0x13FD, 0x13FE, 0x13FF]
+    assert stream[256] == [0x3000, 0x3001, 0x3002, 0x3003]
+    assert (bank_of(stream[256][0]), bank_address(stream[256][0])) == (0, 0x600)
+
+
+def test_y_count_zero_is_256_rows_then_base():
+    stream = address_stream(descriptor(base=0x5000, stride=1, x_count=1, y_count=0, row_stride=4), 257)
+    assert stream[255] == [0x53FC, 0x53FD, 0x53FE, 0x53FF]
+    assert stream[256] == [0x5000, 0x5001, 0x5002, 0x5003]
+    assert (bank_of(stream[255][0]), bank_address(stream[255][0])) == (4, 0xA7F)
+
+
 def test_addresses_wrap_modulo_2_to_15():
     assert address_stream(descriptor(base=0x7FFE, stride=1), 1)[0] == [0x7FFE, 0x7FFF, 0x0000, 0x0001]
     stream = address_stream(descriptor(base=0x7000, stride=0x10, x_count=1, y_count=3, row_stride=0x800), 3)
@@ -177,6 +201,13 @@ def test_core_reset_descriptor_lands_at_zero():
     table = DescriptorTable()
     assert table.land(7) == [0, 0, 0, 0]
     assert table.cursors[7] == Cursor(0, 1, 0)
+
+
+def test_write_before_core_reset_is_lost():
+    table = DescriptorTable()
+    table.write(7, descriptor(base=0x2468, stride=1))
+    table.reset()
+    assert table.land(7) == [0, 0, 0, 0]
 
 
 # SEC-DED

@@ -15,7 +15,7 @@ module mlu_tb;
   localparam int ZERO_FROM = 6;             // outputs zero from cycle K+6
   localparam int RESET_HELD_TO = 17;        // logic still in reset at edge R+17
   localparam int READY_BY = 26;             // desc_ready high from cycle R+26
-  localparam int EGRESS_FROM = 32;          // egress_credit counted from edge R+32
+  localparam int LINKS_OPEN = 32;           // both routers count credits from edge R+32
 
   localparam int BUSY_NONE = 0;
   localparam int BUSY_RANDOM = 1;
@@ -416,6 +416,13 @@ module mlu_tb;
   bit descriptor_active [TILES];
   bit ready_seen [TILES];
 
+  // Writes offered once between K and K+4, which the reset must clear
+  localparam int LOST_INDEX = 7;
+  logic [63:0] lost_descriptor [TILES];
+  int lost_cycle [TILES];
+  bit lost_taken [TILES];
+  bit lost_armed = 1'b0;
+
   // CORE RESET STATE
   int core_reset_left = 20;
   int reset_assert_cycle = 1;
@@ -446,6 +453,9 @@ module mlu_tb;
   int register_completed = 0;
   logic [31:0] register_result [int];
   bit register_blocked = 1'b1;
+  int status_reads = 0;
+  int status_cycle = 0;
+  logic [31:0] status_value = '0;
 
   // TRAFFIC AND DRAIN CONTROL
   int traffic_left = 0;
@@ -676,10 +686,17 @@ module mlu_tb;
       east_received = 0;
       east_start = 1 << 30;
       for (int t = 0; t < TILES; t++) ready_seen[t] = 1'b0;
+      if (lost_armed) begin
+        for (int t = 0; t < TILES; t++) begin
+          lost_cycle[t] = reset_assert_cycle + t % 5;
+          lost_taken[t] = 1'b0;
+        end
+        lost_armed = 1'b0;
+      end
     endfunction
 
     function void core_reset_released(int c);
-      east_start = c + EGRESS_FROM;
+      east_start = c + LINKS_OPEN;
       east_owed = east_capacity;
       confirmed_version = versions - 1;
       waiting_for_register_domain = register_blocked;
@@ -722,6 +739,21 @@ module mlu_tb;
           fail($sformatf("tile %0d bank port not zero while the core domain is in reset (valid %b)", t, bank_valid[t]));
         if (desc_ready[t] !== 1'b0) fail($sformatf("tile %0d desc_ready high while the core domain is in reset", t));
       end
+    endfunction
+
+    function string reset_relative(int c);
+      if (reset_release_cycle > reset_assert_cycle && c >= reset_release_cycle)
+        return $sformatf("cycle R+%0d (K = %0d, R = %0d)", c - reset_release_cycle, reset_assert_cycle, reset_release_cycle);
+      return $sformatf("cycle K+%0d (K = %0d)", c - reset_assert_cycle, reset_assert_cycle);
+    endfunction
+
+    // Both routers are reset at K and count from edge R+32, so nothing may cross either
+    // link from cycle K+6 through cycle R+32, even after the core domain has left reset.
+    function void check_quiet_links(int c);
+      if (ingress_credit !== 1'b0) fail($sformatf("ingress_credit high in %s, before cycle R+33", reset_relative(c)));
+      if (egress_valid !== 1'b0) fail($sformatf("egress_valid high in %s, before the east router counts from edge R+32", reset_relative(c)));
+      for (int t = 0; t < TILES; t++)
+        if (bank_valid[t] !== '0) fail($sformatf("tile %0d bank_valid %b in %s, with no flit taken since the reset", t, bank_valid[t], reset_relative(c)));
     endfunction
 
     // BANK PORTS
@@ -889,9 +921,9 @@ module mlu_tb;
     endfunction
 
     // INGRESS PORT
-    function void check_ingress_credit(int c, bit zero, bit relaxed);
+    function void check_ingress_credit(int c, bit quiet, bit relaxed);
       int slot;
-      if (zero || relaxed || !drive_rst_n) return;
+      if (quiet || relaxed || !drive_rst_n) return;
       // R5
       if (waiting_for_register_domain && register_blocked && ingress_credit)
         fail("ingress_credit granted while the register domain was still in reset (no map copy yet)");
@@ -937,6 +969,17 @@ module mlu_tb;
         else if (ready_seen[t] || c >= reset_release_cycle + READY_BY)
           fail($sformatf("tile %0d desc_ready low out of reset", t));
       end
+      if (c == lost_cycle[t]) begin
+        if (descriptor_active[t]) fail("bench: a descriptor write was still queued at the reset");
+        drive_desc_valid[t] = 1'b1;
+        drive_desc_index[t] = 4'(LOST_INDEX);
+        drive_desc_data[t] = lost_descriptor[t];
+        if (ready) begin
+          take_descriptor(t, LOST_INDEX, lost_descriptor[t]);
+          lost_taken[t] = 1'b1;
+        end
+        return;
+      end
       if (!descriptor_active[t] && descriptor_queue[t].size() > 0) begin
         int index = int'(descriptor_queue[t][0].index);
         if (descriptor_group[t][index] < 0 && !descriptor_open[t][index]) begin
@@ -964,6 +1007,7 @@ module mlu_tb;
     function void step_core();
       int c;
       bit zero;
+      bit quiet;
       bit relaxed;
       cycle++;
       c = cycle;
@@ -981,6 +1025,7 @@ module mlu_tb;
         core_reset_released(c);
       end
       zero = c >= reset_assert_cycle + ZERO_FROM && (reset_release_cycle <= reset_assert_cycle || c <= reset_release_cycle + RESET_HELD_TO);
+      quiet = c >= reset_assert_cycle + ZERO_FROM && (reset_release_cycle <= reset_assert_cycle || c <= reset_release_cycle + LINKS_OPEN);
       relaxed = c >= reset_assert_cycle && c < reset_assert_cycle + ZERO_FROM;
       if (c == reset_assert_cycle + ZERO_FROM) core_reset_flush();
       if (c <= ZERO_FROM) begin
@@ -991,6 +1036,7 @@ module mlu_tb;
         drive_east(c);
         return;
       end
+      if (quiet) check_quiet_links(c);
       if (zero) check_zero_outputs();
 
       choose_bank_busy();
@@ -998,7 +1044,7 @@ module mlu_tb;
         for (int b = 0; b < BANKS; b++)
           check_bank(t, b, c, zero, relaxed);
       check_egress(c, zero, relaxed);
-      check_ingress_credit(c, zero, relaxed);
+      check_ingress_credit(c, quiet, relaxed);
       step_traffic();
       drive_router(c, zero);
       for (int t = 0; t < TILES; t++) drive_descriptor(t, c, zero, relaxed);
@@ -1074,6 +1120,9 @@ module mlu_tb;
               if (register_current.address == 4'h9) begin
                 if (rdata[31:1] != '0) fail($sformatf("STATUS read %h", rdata));
                 if (!rdata[0] && register_request_version > confirmed_version) confirmed_version = register_request_version;
+                status_value = rdata;
+                status_cycle = cycle;
+                status_reads++;
               end else if (rdata != register_expected) begin
                 fail($sformatf("register %h read %h, expected %h", register_current.address, rdata, register_expected));
               end
@@ -1149,6 +1198,21 @@ module mlu_tb;
       fail("STATUS.PENDING stayed set");
     endtask
 
+    // Returns as soon as a STATUS read gives PENDING low, without waiting for its handshake to
+    // finish, so that the caller can present a flit in the next cycle.
+    task poll_pending(output bit first_pending, output int polls);
+      int ticket;
+      int seen;
+      polls = 0;
+      do begin
+        seen = status_reads;
+        register_post(1'b0, 4'h9, '0, 1'b0, ticket);
+        while (status_reads == seen) @(posedge clk);
+        if (polls == 0) first_pending = status_value[0];
+        if (++polls > 60) fail("STATUS.PENDING stayed set");
+      end while (status_value[0]);
+    endtask
+
     task set_map(logic [5:0] coord [TILES], logic [8:0] enable);
       for (int t = 0; t < TILES; t++)
         if (coord[t] != register_coord[t]) write_register(4'(t), 32'(coord[t]));
@@ -1184,6 +1248,15 @@ module mlu_tb;
       if (chance(30)) descriptor[45:38] = 8'(1 + random_below(3));
       return descriptor;
     endfunction
+
+    function logic [63:0] descriptor_fields(int base, int stride, int x_count, int y_count, int row_stride);
+      return {3'd0, 15'(row_stride), 8'(y_count), 8'(x_count), 15'(stride), 15'(base)};
+    endfunction
+
+    task program_all(int index, logic [63:0] descriptor);
+      for (int t = 0; t < TILES; t++) write_descriptor(t, index, descriptor);
+      wait_descriptors();
+    endtask
 
     // A descriptor that keeps every address inside one 4096-word region.
     function logic [63:0] region_descriptor(int region);
@@ -1654,8 +1727,51 @@ module mlu_tb;
       run_traffic(500, PROFILE_MIXED, 8, 0);
     endtask
 
+    // Sends a broadcast stream on one descriptor at full rate and returns its first flit.
+    task descriptor_stream(int index, int count, output int first);
+      drain();
+      first = flits;
+      for (int n = 0; n < count; n++) send(make_flit(local_cores(8'hFF), 1'b0, index));
+      drain();
+      $display("descriptor %0d: %0d flits presented in %0d cycles", index, count, flit_cycle[first + count - 1] - flit_cycle[first] + 1);
+    endtask
+
+    // Words k = 0 to 3 of flit f must sit at bank first_bank + k, word address row, in every tile.
+    function void expect_words(int f, int first_bank, int row, string which);
+      for (int t = 0; t < TILES; t++)
+        for (int k = 0; k < 4; k++) begin
+          int key = (t << 15) | (row << 3) | (first_bank + k);
+          logic [71:0] word = code_word(flit_value[f][64 * k +: 64]);
+          if (!image.exists(key) || image[key] != word)
+            fail($sformatf("tile %0d: word %0d of the %s is not at bank %0d address %h", t, k, which, first_bank + k, row));
+        end
+    endfunction
+
+    // Count units, 0 as 256, and the return to base after the last row.
+    task descriptor_units();
+      int first;
+      program_all(5, descriptor_fields('h0000, 1, 8, 2, 64));
+      descriptor_stream(5, 17, first);
+      expect_words(first + 2, 0, 'h001, "third flit (8 to 11)");
+      expect_words(first + 8, 0, 'h008, "ninth flit (64 to 67)");
+      expect_words(first + 16, 0, 'h000, "seventeenth flit (back to 0 to 3)");
+
+      // x count 0 is a row of 256 flits
+      program_all(6, descriptor_fields('h1000, 1, 0, 2, 'h2000));
+      descriptor_stream(6, 257, first);
+      expect_words(first + 255, 4, 'h27F, "256th flit (13FC to 13FF)");
+      expect_words(first + 256, 0, 'h600, "257th flit (3000 to 3003)");
+
+      // y count 0 is 256 rows, then back to base
+      program_all(7, descriptor_fields('h5000, 1, 1, 0, 4));
+      descriptor_stream(7, 257, first);
+      expect_words(first + 255, 4, 'hA7F, "256th flit (53FC to 53FF)");
+      expect_words(first + 256, 0, 'hA00, "257th flit (back to 5000 to 5003)");
+    endtask
+
     task run_descriptors();
       start_run();
+      descriptor_units();
       program_regions(4);
       busy_percent = 8;
       for (int t = 0; t < TILES; t++) busy_mode[t] = BUSY_RANDOM;
@@ -1756,7 +1872,55 @@ module mlu_tb;
         map_change_with_traffic(coord, enable, phase % 2 == 1 ? PROFILE_RECTANGLE : PROFILE_BITMASK);
       end
 
+      enable_probe(random_below(8));
       core_sweep();
+    endtask
+
+    // A disabled tile is moved to a free core and enabled, and STATUS is read right after the
+    // enable is acknowledged. The flit presented as soon as PENDING reads low has that tile as
+    // its only member and must land there. The tile is then disabled again, and a flit
+    // presented after PENDING reads low must not reach it.
+    task enable_probe(int tile);
+      int core;
+      int ticket;
+      int polls;
+      bit first_pending;
+      int probe;
+      drain();
+      if (register_enable[tile]) begin
+        write_register(4'h8, 32'(register_enable & ~(9'd1 << tile)));
+        confirm_map();
+      end
+      core = remote_core();
+
+      // enable
+      register_post(1'b1, 4'(tile), 32'({2'(core / 16), 4'(core % 16)}), 1'b0, ticket);
+      register_post(1'b1, 4'h8, 32'(register_enable | (9'd1 << tile)), 1'b0, ticket);
+      poll_pending(first_pending, polls);
+      probe = flits;
+      send(make_flit(64'd1 << core, 1'b0, random_below(16)));
+      wait_cycles(40);
+      if (flits <= probe || flit_cycle[probe] > status_cycle + 2)
+        fail("bench: the probe flit was not presented at once");
+      if (flit_landed[probe][tile] != 4'hF)
+        fail($sformatf("flit %0d presented after STATUS.PENDING read 0 did not land at newly enabled tile %0d (landed %b)",
+                       probe, tile, flit_landed[probe][tile]));
+      $display("tile %0d enabled at core %0d: first STATUS.PENDING %0d, low after %0d reads, flit %0d landed",
+               tile, core, first_pending, polls, probe);
+
+      // disable
+      register_post(1'b1, 4'h8, 32'(register_enable & ~(9'd1 << tile)), 1'b0, ticket);
+      poll_pending(first_pending, polls);
+      probe = flits;
+      send(make_flit(64'd1 << core, 1'b0, random_below(16)));
+      wait_cycles(40);
+      if (flits <= probe || flit_cycle[probe] > status_cycle + 2)
+        fail("bench: the probe flit was not presented at once");
+      if (flit_landed[probe][tile] != 4'h0)
+        fail($sformatf("flit %0d presented after STATUS.PENDING read 0 landed at disabled tile %0d", probe, tile));
+      $display("tile %0d disabled: first STATUS.PENDING %0d, low after %0d reads, flit %0d not delivered",
+               tile, first_pending, polls, probe);
+      drain();
     endtask
 
     // Map m places tile t at core (m + 8t) mod 64, so over 64 maps every tile sits at every
@@ -1788,7 +1952,7 @@ module mlu_tb;
         while (presented_total < first + 2) @(posedge clk);
         wait_cycles(2);
       end
-      drain();
+      enable_probe(random_below(8));
       reg_half_ns = 5.0;
     endtask
 
@@ -1862,6 +2026,28 @@ module mlu_tb;
       wait_descriptors();
     endtask
 
+    // Descriptor writes taken between K and the reset are lost, so flits on that index land
+    // as the zero descriptor says, every word at address 0 of bank 0.
+    task check_lost_writes();
+      int first = flits;
+      logic [7:0] taken = '0;
+      for (int t = 0; t < TILES; t++) begin
+        taken[t] = lost_taken[t];
+        if (lost_cycle[t] == reset_assert_cycle && !lost_taken[t])
+          fail($sformatf("tile %0d did not take a descriptor write in cycle K, before the reset could act", t));
+      end
+      for (int n = 0; n < 3; n++) send(make_flit(local_cores(8'hFF), 1'b0, LOST_INDEX));
+      drain();
+      for (int t = 0; t < TILES; t++) begin
+        int key = t << 15;
+        logic [71:0] last = code_word(flit_value[first + 2][255:192]);
+        if (!image.exists(key) || image[key] != last)
+          fail($sformatf("tile %0d: descriptor %0d written in cycle K+%0d acts after the reset (address 0 holds %h, expected %h)",
+                         t, LOST_INDEX, t % 5, image.exists(key) ? image[key] : '0, last));
+      end
+      $display("descriptor writes in cycles K to K+4 taken by tiles %b, all cleared by the reset", taken);
+    endtask
+
     task run_short_reset();
       int taken_before [TILES];
       int taken_after [TILES];
@@ -1870,11 +2056,19 @@ module mlu_tb;
       program_probe_descriptor();
       for (int t = 0; t < TILES; t++) slot_probe(t, taken_before[t]);
 
+      // One-cycle reset at full rate. reg_clk runs at 0.9 ns, so that a map copy requested as
+      // soon as the core domain leaves reset would return a credit before R+33.
       junk_egress_credit = 1'b1;
-      run_traffic(120, PROFILE_BROADCAST, 4, 0);
+      start_traffic(270, PROFILE_BROADCAST, 4, 0);
+      wait_cycles(120);
+      for (int t = 0; t < TILES; t++) lost_descriptor[t] = descriptor_fields('h2468 + 64 * t, 1, 1, 1, 0);
+      lost_armed = 1'b1;
+      reg_half_ns = 0.45;
       core_reset_left = 1;
-      run_traffic(150, PROFILE_BROADCAST, 4, 0);
+      while (traffic_left > 0) @(posedge clk);
       drain();
+      reg_half_ns = 5.0;
+      check_lost_writes();
       program_descriptors(4, STRIDE_ODD);
       program_probe_descriptor();
       for (int t = 0; t < TILES; t++) begin
@@ -1988,6 +2182,9 @@ module mlu_tb;
       busy_hold[t] = '0;
       descriptor_active[t] = 1'b0;
       ready_seen[t] = 1'b0;
+      lost_cycle[t] = -1;
+      lost_taken[t] = 1'b0;
+      lost_descriptor[t] = '0;
       for (int i = 0; i < 16; i++) begin
         descriptor_model[t][i] = '0;
         descriptor_position[t][i] = 0;
