@@ -21,6 +21,7 @@ include flow/mlu_tile/tile.mk
 include flow/mlu/top.mk
 include model/murphi/model.mk
 include model/model_py.mk
+include scripts/checks.mk
 
 # FUNCTION
 bench: bench-tile bench-top
@@ -37,7 +38,7 @@ early: tile-early top-early
 # CI
 # The tile is the main partition, so CI takes it through global placement; the top is held to its
 # constraints on its synthesized netlist.
-ci: model-test cases bench tile-place tile-guard tile-guard-bad tile-check-bad early
+ci: model-test cases bench four-state four-state-bad tile-place tile-guard tile-guard-bad tile-check-bad early
 
 clean:
 	rm -rf $(BUILD)/*
