@@ -1924,8 +1924,11 @@ module mlu_tb;
     endtask
 
     // Map m places tile t at core (m + 8t) mod 64, so over 64 maps every tile sits at every
-    // core. reg_clk runs at 0.9 ns here, faster than clk, because the map copy's handshake
-    // must hold for any ratio of the two asynchronous clocks and 10 ns exercises only one side.
+    // core. reg_clk runs faster than clk here, because the map copy's handshake must hold for
+    // any ratio of the two asynchronous clocks and 10 ns exercises only one side. Even maps use
+    // 0.31 ns, at which a copy request held for only one reg_clk cycle is missed by clk about
+    // two times in three, and odd maps use 0.9 ns. The period is 0.31 ns rather than 0.3 ns so
+    // that the request does not lock to a few phases of clk from one map to the next.
     task core_sweep();
       logic [5:0] coord [TILES];
       int ticket;
@@ -1935,6 +1938,7 @@ module mlu_tb;
       reg_half_ns = 0.45;
       if (register_enable != 9'h1FF) write_register(4'h8, 32'h1FF);
       for (int m = 0; m < 64; m++) begin
+        reg_half_ns = m % 2 == 0 ? 0.155 : 0.45;
 
         // eight writes back to back
         for (int t = 0; t < TILES; t++) begin
@@ -1952,6 +1956,7 @@ module mlu_tb;
         while (presented_total < first + 2) @(posedge clk);
         wait_cycles(2);
       end
+      reg_half_ns = 0.45;
       enable_probe(random_below(8));
       reg_half_ns = 5.0;
     endtask
