@@ -22,6 +22,7 @@ include flow/mlu/top.mk
 include model/murphi/model.mk
 include model/model_py.mk
 include scripts/checks.mk
+include scripts/flat.mk
 
 # FUNCTION
 bench: bench-tile bench-top
@@ -67,7 +68,8 @@ signoff-tile: tile-abstract
 signoff-top: signoff-tile top-final
 	$(SIGNOFF) run signoff/mlu.toml -j 8 --out $(BUILD)/signoff/mlu
 
-signoff: signoff-tile signoff-top targets
+# The project's own checks read what the two sign-off runs wrote. Run with -k to see every one of them.
+signoff: signoff-tile signoff-top targets shift-sim flat-timing ir-maps
 
 # HAND-OFF
 # Views for chip integration, copied from the routed levels; the spine-level files come from the top's run.
