@@ -32,8 +32,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scratchpad banks and descriptor port
-set_input_delay {*}$outside -max 400 [get_ports {bank_busy[*] desc_valid desc_index[*] desc_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {bank_busy[*] desc_valid desc_index[*] desc_data[*]}]
+# The flow builds these inputs inside their budget by its own margins, because at the top their clock path is
+# about 0.57 ns under the 5% derates with no part shared with the port's reference. Sign-off keeps the budget.
+if {![info exists outer_setup_margin]} {
+  set outer_setup_margin 0
+  set outer_hold_margin 0
+}
+set_input_delay {*}$outside -max [expr {400 + $outer_setup_margin}] [get_ports {bank_busy[*] desc_valid desc_index[*] desc_data[*]}]
+set_input_delay {*}$outside -min [expr {0 - $outer_hold_margin}] [get_ports {bank_busy[*] desc_valid desc_index[*] desc_data[*]}]
 set_output_delay {*}$outside -max 400 [get_ports {bank_valid[*] bank_addr[*] bank_data[*] desc_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {bank_valid[*] bank_addr[*] bank_data[*] desc_ready}]
 

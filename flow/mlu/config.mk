@@ -44,7 +44,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
 -include $(TOP_OUT)/floorplan/outline.mk
 # Tiles, blockages and the pin plan come from our own script. Naming it here also keeps the stock pin placer off.
 export FOOTPRINT_TCL = $(TOP_OUT)/floorplan/floorplan.tcl
-export PRE_TAPCELL_TCL = $(PROJECT_ROOT)/flow/mlu/keep_out_rows.tcl
+export PRE_TAPCELL_TCL = $(PROJECT_ROOT)/flow/mlu/rows.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/mlu/pdn.tcl
 export TOP_BUMPS_TCL = $(TOP_OUT)/floorplan/bumps.tcl
 export POST_FLOORPLAN_TCL ?= $(PROJECT_ROOT)/flow/mlu/scan_swap.tcl

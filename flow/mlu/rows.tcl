@@ -1,7 +1,9 @@
-# Rows that reach into the keep-out are cut back to its west edge, so no tap, endcap or cell lands in it.
-lassign $::env(TOP_KEEP_OUT) left bottom right top
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# KEEP-OUT
+# Rows that reach into the keep-out are cut back to its west edge, so no tap, endcap or cell lands in it.
+lassign $::env(TOP_KEEP_OUT) left bottom right top
 set left [expr {round($left * $units)}]
 set bottom [expr {round($bottom * $units)}]
 set top [expr {round($top * $units)}]
@@ -20,5 +22,16 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   if {$sites > 0} {
     odb::dbRow_create $block $name $site $x $y $orient $direction $sites $spacing
+  }
+}
+
+# DIE EDGES
+# A row on the die's south or north edge has its outer rail half outside the die, where the grid places no
+# via, so the cells on it would have no ground. Only the margins beside the tile rows reach the edge.
+set die [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
   }
 }

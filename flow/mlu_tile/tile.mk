@@ -1,4 +1,5 @@
 TILE_OUT ?= build/mlu_tile
+TILE_CORES ?= 8
 TILE_CONFIG = $(abspath flow/mlu_tile/config.mk)
 TILE_RESULTS = $(TILE_OUT)/results
 TILE_REPORTS = $(TILE_OUT)/reports
@@ -17,7 +18,7 @@ TILE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 	LOG_DIR=$(abspath $(TILE_OUT)/logs) \
 	REPORTS_DIR=$(abspath $(TILE_REPORTS)) \
 	OBJECTS_DIR=$(abspath $(TILE_OUT)/objects) \
-	NUM_CORES=8 \
+	NUM_CORES=$(TILE_CORES) \
 	DONT_USE_CELLS='$(TILE_DONT_USE)' \
 	TILE_VERILOG='$(TILE_VERILOG)'
 
