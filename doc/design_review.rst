@@ -40,7 +40,7 @@ A later change to the architecture is reviewed the same way and added here.
      - Only the register domain could fill the shadow map, by pushing a copy. After power-up the core domain hands out credits a few cycles after its reset ends, while the copy needs tens of ``clk`` cycles to come across from the 10 ns clock. The first flits are then decoded with an unset map, go to arbitrary tiles, and drive ``land_valid`` unknown in a four-state run.
      - high
      - The shadow resets with ``rst_n`` to every tile enabled and the egress disabled. On leaving reset the core domain requests a copy, and no ingress credit is granted until it has arrived.
-     - ``+test=register_reset`` with ``reg_rst_n`` ending long after ``rst_n``; the four-state Icarus run after reset is planned and not yet written
+     - ``+test=register_reset`` with ``reg_rst_n`` ending long after ``rst_n``; ``make four-state`` (Icarus, every flop unknown at start, no unknown control output from edge R+24)
    * - R6
      - ``bank_busy[5]`` is held high for 40 cycles while tile 2 offers a word to bank 5, and a core reset covers 10 of those cycles. With the bank register's clock gate shut, the synchronous reset gets no clock edge, and ``bank_valid[5]`` is still high when the reset ends.
      - medium
@@ -55,7 +55,7 @@ A later change to the architecture is reviewed the same way and added here.
      - With about 3,960 ``clk`` flops, three spine chains hold about 1,320 flops each, 8% more than the 1,225 of a tile chain at the plan's flop count. Every pattern would then shift for the spine's length rather than the tiles'.
      - medium
      - Four spine chains of about 990 flops, counted again from the tile chain length measured at the first synthesis. The top exposes 37 chains.
-     - chain-balance check in CI (``scripts/check_floorplan.py``); the scan shift simulation on the final netlist is planned and not yet written
+     - chain-balance check in CI (``scripts/check_floorplan.py``); ``make shift-sim`` on the final netlists (tile chains 1,350 and 1,351, spine chains 1,130 and 1,131)
    * - R9
      - ``rst_n`` is low for one cycle (sampled at edge K) while flits arrive at full rate with D = 6. The block still returns credits from before the reset until K+5, and if it asks for its map copy as soon as the core domain leaves reset, a fast ``reg_clk`` brings the first new credit back before R+32. A router reset at K then counts credits that the block does not, and ends with more or fewer than D. A descriptor write taken just before the reset acts may also be expected to survive it.
      - high

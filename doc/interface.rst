@@ -313,7 +313,7 @@ Each tile holds 16 landing descriptors of 64 bits.
      - Address step between the starts of consecutive rows.
    * - [63:61]
      - spare
-     - Stored, not used.
+     - Ignored.
 
 Each descriptor has a cursor that holds the start of the current row, the flit number n within the row and the row number.
 Word k (0 to 3) of the n-th flit of a row lands at address ``row_start + (4n + k) * stride``, modulo 2^15.

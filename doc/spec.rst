@@ -381,7 +381,8 @@ Between the levels
 ~~~~~~~~~~~~~~~~~~
 
 The tile's own budgets are not locked.
-Flat timing across the hierarchy is to be our own script and the judge of them; it is not written yet.
+Flat timing across the hierarchy (``make flat-timing``) is the judge of them.
+The flow builds the bank-busy and descriptor inputs 15 ps inside their setup budget and 40 ps inside their hold budget, because at the top those paths run on about 0.57 ns of clock tree under the 5% derates, with no part of it shared with the port's reference, and missed hold at FF by up to 34 ps without that margin (run 5).
 The inputs from the spine also carry a minimum input delay of 25 ps, the fast-corner clock-to-output of the spine's scan flops, which took 542 hold buffers out of each tile (run 2).
 
 ============================================  ================  ===============
