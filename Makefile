@@ -28,10 +28,10 @@ include scripts/flat.mk
 bench: bench-tile bench-top
 
 bench-tile:
-	$(SIGNOFF) run signoff/mlu_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_mlu_tile
+	$(SIGNOFF) run signoff/mlu_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench_mlu_tile
 
 bench-top:
-	$(SIGNOFF) run signoff/mlu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench_mlu
+	$(SIGNOFF) run signoff/mlu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench_mlu
 
 # EARLY SIGN-OFF
 early: tile-early top-early
@@ -70,6 +70,12 @@ signoff-top: signoff-tile top-final
 
 # The project's own checks read what the two sign-off runs wrote. Run with -k to see every one of them.
 signoff: signoff-tile signoff-top targets shift-sim flat-timing ir-maps
+
+# PICTURES
+# The flow's own routing picture of each level, reduced for runs/.
+pictures:
+	convert $(TOP_OUT)/reports/final_routing.webp.png -resize 960x -colors 128 runs/top_layout.png
+	convert $(TILE_OUT)/reports/final_routing.webp.png -resize 640x -colors 128 runs/tile_layout.png
 
 # HAND-OFF
 # Views for chip integration, copied from the routed levels; the spine-level files come from the top's run.
