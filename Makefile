@@ -19,6 +19,8 @@ help:
 # FLOW FRAGMENTS
 include flow/mlu_tile/tile.mk
 include flow/mlu/top.mk
+include flow/mlu_tile/eco.mk
+include flow/mlu/eco.mk
 include model/murphi/model.mk
 include model/model_py.mk
 include scripts/checks.mk

@@ -72,7 +72,8 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_FLOW) route
 
-top-final: top-route
+# The routed ECO of eco.mk comes between routing and the finish step.
+top-final: top-eco
 	$(TOP_FLOW) finish
 
 # PICTURE

@@ -1,0 +1,19 @@
+# ROUTED ECO
+# As for the tile: the flow's routed database is kept aside and every ECO round starts from that copy. The top
+# also repairs setup and hold on the extracted wires.
+TOP_PRE_ECO = $(TOP_RESULTS)/5_route_pre_eco
+TOP_ECO = ECO_SDC=$(abspath constraints/mlu.sdc) ECO_REPAIR_TIMING=1 RUN_SCRIPT=$(abspath flow/common/eco.tcl)
+
+.PHONY: top-eco
+top-eco: top-route
+	$(MAKE) --no-print-directory -f flow/mlu/top.mk -f flow/mlu/eco.mk $(TOP_RESULTS)/5_4_eco.odb TOP_OUT=$(TOP_OUT)
+
+$(TOP_PRE_ECO).odb: $(TOP_RESULTS)/5_3_fillcell.odb
+	cp $< $@
+
+$(TOP_PRE_ECO).spef: $(TOP_PRE_ECO).odb flow/common/eco.tcl
+	$(TOP_FLOW) run $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_PRE_ECO).spef flow/common/eco.tcl constraints/mlu.sdc
+	$(TOP_FLOW) run $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair
+	cp $@ $(TOP_RESULTS)/5_route.odb
