@@ -74,3 +74,50 @@ Hold is at the worst of SS and FF.
      - 0
      - not run
      - `Top clock tree and route <05_top_route.rst>`_
+   * - 6
+     - ``mlu_tile``
+     - 5f00658
+     - sign-off
+     - +23.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 3,672
+     - `Tile with outer-edge margins <06_tile_outer_margins.rst>`_
+   * - 7
+     - ``mlu``
+     - 5f00658
+     - sign-off
+     - -98.8
+     - -3,264
+     - -30.2
+     - 0
+     - 0
+     - 3,052
+     - `Top to GDS, first full sign-off <07_top_first_signoff.rst>`_
+   * - 8
+     - ``mlu``
+     - 5f00658
+     - sign-off
+     - -78.1
+     - -1,536
+     - -17.3
+     - 0
+     - 0
+     - 3,064
+     - `Top on the tile of run 6 <08_top_tile_margins.rst>`_
+   * - 9
+     - ``mlu_tile``
+     - ae0c3a9, before the padding
+     - ECO, sign-off
+     - +14.1
+     - 0
+     - +4.1
+     - not run
+     - 0
+     - not recorded
+     - `Tile ECO for scan enable slew <09_tile_eco.rst>`_
+
+``top_layout.png`` (run 8) and ``tile_layout.png`` (run 6) are the flow's own routing pictures, reduced by ``make pictures``.
+``top_floorplan.png`` is the floorplan of run 3, drawn by ``make top-image``.

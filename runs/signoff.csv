@@ -4,15 +4,15 @@ mlu_tile,bench_ingress_credits,6
 mlu_tile,bench_land_latency_cycles,7
 mlu_tile,bench_steady_end_ns,2605
 mlu_tile,bench_steady_start_ns,605
-mlu_tile,cell_area_um2,3650.86
+mlu_tile,cell_area_um2,3672.21
 mlu_tile,core_area_um2,6550.04
 mlu_tile,die_area_um2,6739.81
 mlu_tile,excepted_endpoints,0
 mlu_tile,exceptions,2
-mlu_tile,hold_slack_ns,0.004364
+mlu_tile,hold_slack_ns,0.004359
 mlu_tile,period_ns,1
-mlu_tile,power_mw,10.6297
-mlu_tile,setup_slack_ns,0.014908
+mlu_tile,power_mw,10.7156
+mlu_tile,setup_slack_ns,0.023922
 mlu_tile,synth_cells,19522
 mlu_tile,timed_endpoints,23088
-mlu_tile,wire_length_um,130680
+mlu_tile,wire_length_um,131181

@@ -116,8 +116,60 @@ check_placement -verbose
 puts "ECO: $changed new or resized cells"
 
 # ROUTING
+# The router can stop with DRT-1231 on a pin that it finds without an access point, on nets that the ECO did not
+# touch. The wires of every net on that cell and on the cells within 2 um of it are then taken out and routed
+# again, up to three times.
+proc unroute_around {pin} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO: no cell for $pin"
+  }
+  set box [$inst getBBox]
+  set margin [expr {2 * $units}]
+  set nets {}
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
+    if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO: [dict size $nets] nets unrouted around $pin"
+}
+
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set log $::env(LOG_DIR)/5_4_eco.log
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  } message]
+  if {!$failed} break
+  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set stream [open $log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  if {![llength $pins]} {
+    error "ECO: DRT-1231 without a pin in $log"
+  }
+  global_route -start_incremental
+  unroute_around [lindex $pins end]
+  global_route -end_incremental
+}
 if {[file size $::env(REPORTS_DIR)/5_eco_drc.rpt] > 0} {
   error "ECO: detailed routing left violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt"
 }

@@ -4,28 +4,29 @@ zugspitze-MLU is the multicast receive-and-land cluster of a 64-core training ac
 It takes one 336-bit flit per cycle from the cluster router over a credit link, decodes which of the cluster's eight cores are members (bitmask or rectangle of core coordinates), writes the 256-bit payload into each member core's eight scratchpad banks with SEC-DED per 64-bit word, and forwards a replica east with its route rewritten.
 It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile (`mlu_tile`) and a flat spine inside the top level `mlu`.
 
-![Tile layout](runs/tile_layout.png)
+![Routed block](runs/top_layout.png)
 
-*Routed `mlu_tile`, run 2 of [runs/](runs/README.rst) (8 of these and the spine make the block).*
+*Routed `mlu`, run 8 of [runs/](runs/README.rst): the eight tiles in two rows as hardened blocks (outer edges north and south), the spine between them, the keep-out at the east edge.*
 
 ## Targets and results
 
-The design is **not signed off**. Figures name the run in [runs/](runs/README.rst) that produced them; "flow" figures are the flow's own timing, not sign-off.
+The design is **not signed off**. Figures name the run in [runs/](runs/README.rst) that produced them and come from `signoff run` unless the row names one of the project's own scripts.
 
 | Target (requirements) | Measured | Source |
 | --- | --- | --- |
-| Core clock 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps | tile: +14.9 ps setup slack at sign-off; top: +1.6 ps after global route, flow's own timing | runs 4 (63f72a4) and 5 (afdfde7) |
-| Hold at SS and FF, 8 ps | tile: +4.4 ps at sign-off (worst corner); top: -34.4 ps at FF on 548 tile input ports, flow's own timing | runs 4 (63f72a4) and 5 (afdfde7) |
-| Sustained rate depth/6 flits per cycle, up to one | 1000 flits per 1000 cycles at D = 6 | bench `test=workload`, sign-off of run 4 (63f72a4) |
-| Ingress to scratchpad write port at most 10 cycles | 7 cycles | bench `test=workload`, sign-off of run 4 (63f72a4) |
+| Core clock 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps | tile +23.9 ps; top -78.1 ps on 60 endpoints (queue read pointer to the egress and column registers); flat -78.1 ps | runs 6 and 8 (5f00658), `make flat-timing` |
+| Hold at SS and FF, 8 ps uncertainty | tile +4.4 ps; top -17.3 ps at FF on 578 endpoints (393 of them `land_data` into tiles 1, 3, 5, 7); flat -20.6 ps at FF on 3,894 | runs 6 and 8, `make flat-timing` |
+| Both modes (functional, scan shift) | shift setup +4.41 ns at the top; hold as in functional mode | run 8 |
+| Sustained rate depth/6 flits per cycle, up to one | 1000 flits per 1000 cycles at D = 6 | bench `test=workload`, run 6 sign-off |
+| Ingress to scratchpad write port at most 10 cycles | 7 cycles | bench `test=workload`, run 6 sign-off |
 | Landing depth 4 to 7, planned 6 | 6 | run 1 (3531ea9) |
-| SLVT at most 35% in each tile and in the spine | tile 19.7%, spine 7.2% (top floorplan) | runs 4 (63f72a4) and 3 (e6fa020), `scripts/targets.py` |
-| Tile utilization 56% | 56.1% | run 4 (63f72a4) |
-| Channels between tiles at most 12 um | 10.152 um | run 3 (e6fa020), `scripts/targets.py` |
-| Static IR drop 3% per rail at 1.25 times peak (tile share 0.6% at workload power) | tile: 0.42% at workload power; top: not run | run 4 (63f72a4) |
-| Scan chain within 2% of flops over chains | tile: 1,351 against 1,350.25 (+0.06%) | run 4 (63f72a4), `scripts/check_floorplan.py` |
-| About 223,000 cells | 195,875 (8 x 23,020 routed tile cells + 11,715 spine cells at the top's floorplan) | runs 4 (63f72a4) and 3 (e6fa020) |
-| Timing closed in both modes at both corners, flat across the block | tile: sign-off slack met in both modes at SS, TT and FF, with 52 slew misses on scan enable pins; top and flat timing: not run | run 4 (63f72a4) |
+| SLVT at most 35% in each tile and in the spine | tile 19.4%, spine 3.6% | runs 6 and 8, `make targets` |
+| Tile utilization 56% | 56.4% | run 6 |
+| Channels between tiles at most 12 um | 10.152 um | run 8, `make targets` |
+| Static IR drop 3% per rail at 1.25 times peak | tile 0.42% and top 1.37% at the workload's power (run 7); per-instance maps: see open items | runs 6 and 7 |
+| Scan chain within 2% of flops over chains; register-clock flops on their own chain | every tile: 1,351 against 1,350.25 (+0.06%); spine: 1,131 against 1,130.5; `reg_clk` chain of 139 flops; shift simulation passes through all 37 chains | run 8, `make shift-sim` |
+| About 223,000 cells | 205,786 placed (8 x 23,303 tile cells + 19,362 top-level cells) | runs 6 and 8, `make targets` |
+| Timing closed in both modes at both corners, flat across the block | not met: see the first two rows | runs 6 and 8 |
 
 ## Building
 
@@ -33,10 +34,10 @@ The tools are those of the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys 
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design, bench, mutants and coverage at both levels, the reference model's tests, the tile through global placement with its guard, the floorplan and scan checks, and early sign-off of both levels. `.ci/run` installs what it needs and runs it. |
+| `make ci` | The test command: lock, design, bench, coverage and mutants at both levels, the reference model's tests, the four-state run, the tile through global placement with its guard, the floorplan and scan checks, and early sign-off of both levels. `.ci/run` installs what it needs and runs it. |
 | `make model` | The Murphi models of the credit and slot protocol (outside CI). |
-| `make tile-final`, `make top-final` | Each level through the flow to GDS. |
-| `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command and the project's own checks. |
+| `make tile-final`, `make top-final` | Each level through the flow and its routed ECO (`tile-eco`, `top-eco`) to GDS. |
+| `make -k signoff` | Both levels from a clean checkout to GDS, the sign-off command at both levels, then the project's own checks: `targets`, `shift-sim`, `flat-timing` and `ir-maps`. |
 | `make handoff` | The hand-off views under `build/handoff/`. |
 
 `build/` holds every generated file and is never committed.
@@ -50,13 +51,19 @@ The tools are those of the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys 
 - [doc/protocol_model.rst](doc/protocol_model.rst): the Murphi models of the credit and slot protocol.
 - [runs/](runs/README.rst): the table of runs and a record of each run that decided something.
 
+## RTL freeze
+
+The RTL is frozen at commit df87be2, with 100% of lines at both levels and 100% (tile) and 99.1% (top) of branches covered by the bench. Coverage is checked by `make ci` from commit 42e52a7 on. A later RTL change needs a reason from a report, a review or a failing test.
+
 ## Open items
 
-The design is not signed off. These are open, and each stands in `signoff/pending` where the command judges it:
+The design is not signed off. Each item stands in `signoff/pending` where the command judges it:
 
-- The top level is routed with no DRC violation, but its finish step stops on fill and edge cells at the die's south edge that reach no VSS strap, so its GDS and full sign-off run are still to come, and 548 tile input ports miss hold at FF (run 5). Flat timing across the hierarchy, the top's IR maps and the block's hand-off views do not exist yet.
-- The tile's sign-off is OPEN on 52 scan enable pins over the slew limit (run 4); a scripted ECO on the routed tile is the next step.
-- The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin; it stands in `signoff/pending` with a 'tool:' reason, and the tile's own electrical check stands in for it.
-- The project's own sign-off scripts for flat timing in `sta`, the scan shift simulation through every chain and the short four-state Icarus run are not written yet. `scripts/targets.py` (SLVT share, utilization, channels, cells) and `scripts/check_floorplan.py` (floorplan and scan targets) exist and run.
-- Mutants that survive at the tile (both are listed with their reasons in [runs/02_tile_signoff.rst](runs/02_tile_signoff.rst)): `same_bank[3]` of the address generator, whose work words 1 and 2 already do, and the reset term of a landing entry's clock gate, whose entry has no reset.
-- The RTL is not frozen.
+- Top setup at SS: -78.1 ps on 60 paths from the ingress queue's read pointer to the egress and column registers, which sit behind clock gates that the tree clocks about 65 ps before the queue (run 8). The flow's own timing after global routing read these paths as met.
+- Top hold at FF: -17.3 ps on 578 endpoints, mostly the spine's `land_data` wires into the tiles, and 30 pins over the slew limit (run 8). The scripted ECO (`make top-eco`) repaired slew, setup and hold on the extracted wires of run 8 but its router stopped with DRT-1231 (run 10); the stage now takes such a pin's neighbourhood out and routes it again.
+- Flat timing (`make flat-timing`) fails on the same paths, and reads hold on the spine-to-tile paths 3 ps worse than the top's own timing through the tile's views.
+- The tile's sign-off is OPEN on 18 scan enable pins over the slew limit at FF (worst 332 ps, run 6). The tile ECO cleared the same kind of miss on run 4 (run 9); on run 6 it stopped with DRT-1231.
+- The per-instance IR maps (`make ir-maps`) have not yet been run on a top sign-off that had the tile's report beside it.
+- The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin; it stands with a 'tool:' reason, was tried again with signoff 1.6d (run 8) with the same result, and the tile's own electrical check stands in for it.
+- Mutants: at the tile, `same_bank[3]` of the address generator and the reset term of a landing entry's clock gate survive (both reasoned in [runs/02_tile_signoff.rst](runs/02_tile_signoff.rst)); at the top, one descriptor's cursor reset, which the same reset already clears through the descriptor.
+- The hand-off views have not been written from a signed-off database.
