@@ -462,3 +462,17 @@ Run (``+test=``)                                            Traffic
 
 The workload run prints ``FIGURE flits_per_kcycle``, ``FIGURE ingress_credits`` and ``FIGURE land_latency_cycles``.
 The top's goals hold the rate to at least 99% of 1000 × min(D, 6)/6 flits per 1000 cycles and the latency to ten cycles.
+
+Besides the sign-off command, ``make signoff`` runs our own checks on what the two sign-off runs wrote:
+
+=====================  ==========================================================================================
+Target                 What it checks
+=====================  ==========================================================================================
+``targets``            SLVT share of each tile and of the spine, tile utilization, channel widths, placed cells
+``shift-sim``          shifts random bits through every chain of the final netlists and compares each with the flow's chain record, then chain balance
+``flat-timing``        both levels' netlists and SPEFs in one ``sta`` session per mode and corner, setup at SS and hold at SS and FF
+``ir-maps``            the top's drop at each tile instance plus the tile's own, and the spine's, per rail at 1.25 times the workload's power, against 3%
+``four-state``         the RTL in Icarus with every flop unknown at start, no unknown control output from edge R+24 (also in CI)
+=====================  ==========================================================================================
+
+Each has a ``-bad`` target that must fail on a bad input from ``tests/cases/``.

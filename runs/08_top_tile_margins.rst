@@ -41,6 +41,15 @@ Of the 578 hold misses at FF, 393 are ``land_data`` pins of tiles 1, 3, 5 and 7,
    * - Placed top-level cells
      - 19,108
      - 19,362
+   * - Power at the workload, tiles included
+     - 100.2 mW
+     - 100.9 mW
+   * - Static IR drop, top alone
+     - 1.37%
+     - 1.38%
 
 Setup still misses on the path from the queue's read pointer to the registers behind the egress and column clock gates, which the tree clocks about 65 ps before the queue.
 The hold and slew misses are repaired on the extracted wires by the top's ECO stage (run 10).
+
+The per-instance maps (``make ir-maps`` on the recorded run) add the top's drop at each tile to the tile's own and scale to 1.25 times the workload's power: the worst is ``u_tile_0`` on VSS at 2.25% (9.65 mV from the top, 2.94 mV inside the tile), and the spine's worst is 1.21%, all under 3%.
+The scan shift simulation passed through all 37 chains of run 8's netlist with run 6's tile netlist linked in.

@@ -23,7 +23,7 @@ The design is **not signed off**. Figures name the run in [runs/](runs/README.rs
 | SLVT at most 35% in each tile and in the spine | tile 19.4%, spine 3.6% | runs 6 and 8, `make targets` |
 | Tile utilization 56% | 56.4% | run 6 |
 | Channels between tiles at most 12 um | 10.152 um | run 8, `make targets` |
-| Static IR drop 3% per rail at 1.25 times peak | tile 0.42% and top 1.37% at the workload's power (run 7); per-instance maps: see open items | runs 6 and 7 |
+| Static IR drop 3% per rail at 1.25 times peak | worst tile instance 2.25% (`u_tile_0`, VSS: top 9.65 mV plus the tile's own 2.94 mV, scaled), spine 1.21%; at the workload's power the top alone drops 1.38% and the tile alone 0.42% | runs 6 and 8, `make ir-maps` |
 | Scan chain within 2% of flops over chains; register-clock flops on their own chain | every tile: 1,351 against 1,350.25 (+0.06%); spine: 1,131 against 1,130.5; `reg_clk` chain of 139 flops; shift simulation passes through all 37 chains | run 8, `make shift-sim` |
 | About 223,000 cells | 205,786 placed (8 x 23,303 tile cells + 19,362 top-level cells) | runs 6 and 8, `make targets` |
 | Timing closed in both modes at both corners, flat across the block | not met: see the first two rows | runs 6 and 8 |
@@ -63,7 +63,6 @@ The design is not signed off. Each item stands in `signoff/pending` where the co
 - Top hold at FF: -17.3 ps on 578 endpoints, mostly the spine's `land_data` wires into the tiles, and 30 pins over the slew limit (run 8). The scripted ECO (`make top-eco`) repaired slew, setup and hold on the extracted wires of run 8 but its router stopped with DRT-1231 (run 10); the stage now takes such a pin's neighbourhood out and routes it again.
 - Flat timing (`make flat-timing`) fails on the same paths, and reads hold on the spine-to-tile paths 3 ps worse than the top's own timing through the tile's views.
 - The tile's sign-off is OPEN on 18 scan enable pins over the slew limit at FF (worst 332 ps, run 6). The tile ECO cleared the same kind of miss on run 4 (run 9); on run 6 it stopped with DRT-1231.
-- The per-instance IR maps (`make ir-maps`) have not yet been run on a top sign-off that had the tile's report beside it.
 - The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin; it stands with a 'tool:' reason, was tried again with signoff 1.6d (run 8) with the same result, and the tile's own electrical check stands in for it.
 - Mutants: at the tile, `same_bank[3]` of the address generator and the reset term of a landing entry's clock gate survive (both reasoned in [runs/02_tile_signoff.rst](runs/02_tile_signoff.rst)); at the top, one descriptor's cursor reset, which the same reset already clears through the descriptor.
 - The hand-off views have not been written from a signed-off database.
