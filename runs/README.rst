@@ -118,6 +118,17 @@ Hold is at the worst of SS and FF.
      - 0
      - not recorded
      - `Tile ECO for scan enable slew <09_tile_eco.rst>`_
+   * - 10
+     - ``mlu``
+     - 3142754
+     - ECO, detailed route
+     - +5.3 (ECO's own extraction)
+     - 0
+     - +5.0 (ECO's own extraction)
+     - 0
+     - 303
+     - not recorded
+     - `Top ECO on run 8 <10_top_eco.rst>`_
 
 ``top_layout.png`` (run 8) and ``tile_layout.png`` (run 6) are the flow's own routing pictures, reduced by ``make pictures``.
 ``top_floorplan.png`` is the floorplan of run 3, drawn by ``make top-image``.

@@ -60,9 +60,10 @@ The RTL is frozen at commit df87be2, with 100% of lines at both levels and 100% 
 The design is not signed off. Each item stands in `signoff/pending` where the command judges it:
 
 - Top setup at SS: -78.1 ps on 60 paths from the ingress queue's read pointer to the egress and column registers, which sit behind clock gates that the tree clocks about 65 ps before the queue (run 8). The flow's own timing after global routing read these paths as met.
-- Top hold at FF: -17.3 ps on 578 endpoints, mostly the spine's `land_data` wires into the tiles, and 30 pins over the slew limit (run 8). The scripted ECO (`make top-eco`) repaired slew, setup and hold on the extracted wires of run 8 but its router stopped with DRT-1231 (run 10); the stage now takes such a pin's neighbourhood out and routes it again.
+- Top hold at FF: -17.3 ps on 578 endpoints, mostly the spine's `land_data` wires into the tiles, and 30 pins over the slew limit (run 8). The scripted ECO (`make top-eco`) repaired slew, setup and hold on the extracted wires of run 8 (to +5.3 ps setup and +5.0 ps hold by its own extraction), but its router stopped with DRT-1231, and after taking out 189 nets around that pin it ended with 303 violations, so the stage refused the result (run 10).
 - Flat timing (`make flat-timing`) fails on the same paths, and reads hold on the spine-to-tile paths 3 ps worse than the top's own timing through the tile's views.
 - The tile's sign-off is OPEN on 18 scan enable pins over the slew limit at FF (worst 332 ps, run 6). The tile ECO cleared the same kind of miss on run 4 (run 9); on run 6 it stopped with DRT-1231.
 - The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin; it stands with a 'tool:' reason, was tried again with signoff 1.6d (run 8) with the same result, and the tile's own electrical check stands in for it.
 - Mutants: at the tile, `same_bank[3]` of the address generator and the reset term of a landing entry's clock gate survive (both reasoned in [runs/02_tile_signoff.rst](runs/02_tile_signoff.rst)); at the top, one descriptor's cursor reset, which the same reset already clears through the descriptor.
 - The hand-off views have not been written from a signed-off database.
+- `make signoff` has not been run from a clean checkout since the ECO stages joined the flow; as they stand, both would stop it (runs 9 and 10), and the figures above come from the stages run one target at a time.
