@@ -67,7 +67,7 @@ It may present a flit only while it holds a credit, and a flit without a credit 
 
 * The credit loop is six cycles, and the router's share is four of them.
   A flit captured at edge n returns its credit at edge n+2, so ``ingress_credit`` is high in cycle n+3, and for full rate the router must present the flit that this credit pays for no later than cycle n+6.
-* A router share of r cycles gives a loop of 2 + r and a rate of min(D, 2 + r) / (2 + r), so a router that takes five cycles gives 6/7 at D = 6.
+* A router share of r cycles gives a loop of 2 + r and a rate of min(D, 2 + r) / (2 + r), so a router that takes five cycles still gives one flit per cycle at D = 7, and one that takes six gives 7/8.
 * The router's credit count must be reset with the block's ``rst_n`` and start from zero at edge R+32, where R is the first edge at which the block samples ``rst_n`` high.
   From the edge that first samples ``rst_n`` low until edge R+32 the router must present no flit and ignore ``ingress_credit``, because the block may still return credits from before the reset for up to five cycles after it samples ``rst_n`` low.
   A router reset at once by a one-cycle ``rst_n`` would otherwise count two or more of those credits, and later hold more credits than the block has queue entries.

@@ -257,14 +257,14 @@ Ingress credits
 
 The cluster router may present a flit only while it holds a credit, and spends one for each flit.
 It starts with no credit after reset.
-The block holds a queue of D entries, where D is the landing depth, 6 in this build (``LANDING_DEPTH``).
+The block holds a queue of D entries, where D is the landing depth, 7 in this build (``LANDING_DEPTH``).
 Once the core domain has left reset and received a copy of the register map, the block returns D credits, one per cycle on ``ingress_credit``.
 After that it returns one credit for each flit that leaves the queue.
 Credits owed are held in a counter, so no credit is lost when a flit leaves in a cycle in which earlier credits are still being returned.
 
 A flit captured at edge n that leaves the queue at once returns its credit at edge n+2, so ``ingress_credit`` is high in cycle n+3.
 The credit loop is six cycles: the block's share is two (edge n to edge n+2) and the router's four, so a router that sees the credit in cycle n+3 presents the next flit in cycle n+6 at the earliest.
-D = 6 therefore sustains one flit per cycle.
+A depth of 6 or more therefore sustains one flit per cycle.
 A smaller depth sustains D/6 flits per cycle.
 A flit presented without a credit is a protocol error, and the block's behaviour is then undefined.
 

@@ -2,7 +2,7 @@
 package mlu_pkg;
 
   // LANDING
-  localparam int LANDING_DEPTH = 6;          // entries per tile, and spine queue depth
+  localparam int LANDING_DEPTH = 7;          // entries per tile, and spine queue depth
   localparam int TILES = 8;
 
   // FLIT

@@ -59,3 +59,8 @@ min = 0.99
 [[goal]]
 figure = "bench_land_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: eight tiles and the spine at about 3:1, channels of at most 12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 98500

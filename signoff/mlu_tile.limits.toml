@@ -32,3 +32,8 @@ name = "desc_*"
 modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+# Outline at RTL freeze: the tile at 56% utilization with LANDING_DEPTH = 7.
+[[goal]]
+figure = "die_area_um2"
+max = 7150

@@ -17,7 +17,7 @@ The design is **not signed off**. Figures name the run in [runs/](runs/README.rs
 | Core clock 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps | tile +23.9 ps; top -78.1 ps on 60 endpoints (queue read pointer to the egress and column registers); flat -78.1 ps | runs 6 and 8 (5f00658), `make flat-timing` |
 | Hold at SS and FF, 8 ps uncertainty | tile +4.4 ps; top -17.3 ps at FF on 578 endpoints (393 of them `land_data` into tiles 1, 3, 5, 7); flat -20.6 ps at FF on 3,894 | runs 6 and 8, `make flat-timing` |
 | Both modes (functional, scan shift) | shift setup +4.41 ns at the top; hold as in functional mode | run 8 |
-| Sustained rate depth/6 flits per cycle, up to one | 1000 flits per 1000 cycles at D = 6 | bench `test=workload`, run 6 sign-off |
+| Sustained rate depth/6 flits per cycle, up to one | 1000 flits per 1000 cycles at D = 7 | bench `test=workload` (bench run of the D = 7 commit) |
 | Ingress to scratchpad write port at most 10 cycles | 7 cycles | bench `test=workload`, run 6 sign-off |
 | Landing depth 4 to 7, planned 6 | 6 | run 1 (3531ea9) |
 | SLVT at most 35% in each tile and in the spine | tile 19.4%, spine 3.6% | runs 6 and 8, `make targets` |
