@@ -53,7 +53,7 @@ The tools are those of the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys 
 
 ## RTL freeze
 
-The RTL is frozen at commit df87be2, with 100% of lines at both levels and 100% (tile) and 99.1% (top) of branches covered by the bench. Coverage is checked by `make ci` from commit 42e52a7 on. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit feb936a, which set `LANDING_DEPTH = 7` by the sizing rule (see the specification, Landing depth); the earlier freeze was df87be2 at D = 6. The bench covers 100% of lines at both levels and 100% (tile) and 99.1% (top) of branches at D = 7. Coverage is checked by `make ci` from commit 42e52a7 on. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
