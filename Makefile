@@ -25,6 +25,7 @@ include model/murphi/model.mk
 include model/model_py.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/grid.mk
 
 # FUNCTION
 bench: bench-tile bench-top
