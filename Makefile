@@ -26,6 +26,7 @@ include model/model_py.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/grid.mk
+include scripts/handoff.mk
 
 # FUNCTION
 bench: bench-tile bench-top
@@ -79,19 +80,3 @@ signoff: signoff-tile signoff-top targets shift-sim flat-timing ir-maps
 pictures:
 	convert $(TOP_OUT)/reports/final_routing.webp.png -resize 960x -colors 128 runs/top_layout.png
 	convert $(TILE_OUT)/reports/final_routing.webp.png -resize 640x -colors 128 runs/tile_layout.png
-
-# HAND-OFF
-# Views for chip integration, copied from the routed levels; the spine-level files come from the top's run.
-HANDOFF := $(BUILD)/handoff
-
-handoff: tile-abstract top-final
-	mkdir -p $(HANDOFF)
-	cp $(TILE_OUT)/results/6_final.gds $(HANDOFF)/mlu_tile.gds
-	cp $(TILE_OUT)/views/mlu_tile.lef $(TILE_OUT)/views/mlu_tile_*.lib $(HANDOFF)/
-	cp $(TILE_OUT)/results/6_final.v $(HANDOFF)/mlu_tile.v
-	cp $(TILE_OUT)/results/6_final.spef $(HANDOFF)/mlu_tile.spef
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mlu.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mlu.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mlu.spef
-	cp constraints/mlu_func.sdc constraints/mlu_shift.sdc constraints/mlu_tile_func.sdc constraints/mlu_tile_shift.sdc constraints/mlu_tile.sdc constraints/mlu.sdc $(HANDOFF)/
-	cp -r $(TOP_OUT)/handoff/. $(HANDOFF)/

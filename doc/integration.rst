@@ -168,7 +168,7 @@ The block has 37 scan chains, shifted at 10 ns on every clock with ``scan_en`` a
      - the register port's chain
 
 The scan flops have only an inverted output, so a chain may invert what it shifts.
-The order and inversion of each chain are listed in ``build/handoff/mlu_scan_chains.txt``, which pattern generation must read.
+The order and inversion of each chain are listed in ``build/handoff/mlu_scan_chains.order`` (spine and register chains) and ``mlu_tile_scan_chains.order`` (the tile's four), which pattern generation must read.
 ``scan_en`` high opens every clock gate.
 Only the functional and shift modes are timed.
 Capture cycles (``test_mode`` high, ``scan_en`` low) should therefore be applied at the 10 ns shift period, and the raw reset paths that ``test_mode`` selects have no timing of their own in capture.
@@ -180,7 +180,7 @@ Power
 
 Supply enters at bumps on a 50 um staggered array over the block, with VDD and VSS alternating and none over the keep-out.
 The bump assignment (``build/handoff/mlu_bumps.csv``) lists each bump's name, net and centre in um from the block's south-west corner.
-The grid description (``build/handoff/mlu_grid.txt``) lists each level's straps by layer, direction, width and pitch, and the points at which the top grid lands on the tiles.
+The grid is described in the Power grid note, and ``build/handoff/mlu_grid.csv`` and ``mlu_grid_vias.csv`` list the built straps by layer, net, direction, width and pitch, and the vias by layer pair.
 
 * Each tile owns its grid through M6, and its power pins are its M6 straps.
 * The top owns M7 vertical, M8 horizontal and M9 vertical, and lands M7 on every tile's M6 straps.
@@ -194,33 +194,122 @@ Drop in the package and above the bumps is outside this budget and must be allow
 Hand-off views
 --------------
 
-``make handoff`` builds every view below from the final database of each level and writes it under ``build/handoff/``.
-None of them is kept in the repository.
+``make handoff`` writes the views of both levels into ``build/handoff/``.
+Each is built from the final database of its level (``TOP_OUT``, ``TILE_OUT``) or from the sign-off run that read that database (``HANDOFF_TOP_SIGNOFF``, ``HANDOFF_TILE_SIGNOFF``, by default ``build/signoff/mlu`` and ``build/signoff/mlu_tile``).
+The targets name each level's files by their own path, so they never rebuild a level, and none of the views is kept in the repository.
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), as in the kit's Liberty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 26 34 40
 
    * - File
      - Contents
+     - Made by
    * - ``mlu.gds``
-     - block layout, tiles included
-   * - ``mlu_tile.lef``
-     - tile abstract, pins and obstructions through M6
-   * - ``mlu_tile_WC.lib``, ``mlu_tile_BC.lib``
-     - tile timing models at SS (0.63 V, 100 C) and FF (0.77 V, 25 C)
-   * - ``mlu.v``, ``mlu_tile.v``
-     - netlists, the block's with the tiles as ``mlu_tile`` instances
-   * - ``mlu.spef``, ``mlu_tile.spef``
-     - extracted parasitics of each level
-   * - ``mlu_func.sdc``, ``mlu_shift.sdc``
-     - block constraints for each mode
-   * - ``mlu_tile_func.sdc``, ``mlu_tile_shift.sdc``
-     - tile constraints for each mode
-   * - ``mlu_bumps.csv``, ``mlu_grid.txt``
-     - bump assignment and grid description
-   * - ``mlu_scan_chains.txt``
-     - order and inversion of the 37 chains
+     - block layout with the eight tiles merged in
+     - the top flow's ``6_final.gds``, copied
+   * - ``mlu.lef``
+     - block abstract
+     - ``flow/mlu/views.tcl`` on the final database, in the SS session
+   * - ``mlu_SS.lib``, ``mlu_TT.lib``, ``mlu_FF.lib``
+     - block timing models (library ``mlu_SS`` and so on)
+     - ``flow/mlu/views.tcl``, one session for each corner, with the sign-off extraction
+   * - ``mlu.v``
+     - block netlist with scan, tiles as ``mlu_tile`` instances
+     - the top's sign-off run (``layout/final.v``)
+   * - ``mlu_SS.spef``, ``mlu_TT.spef``, ``mlu_FF.spef``
+     - block parasitics
+     - the top's sign-off run (``parasitics/``), copied
+   * - ``mlu_func_SS.sdc`` to ``mlu_shift_FF.sdc``
+     - block constraints for each mode and corner
+     - ``scripts/handoff_sdc.tcl`` from ``constraints/mlu_func.sdc`` and ``constraints/mlu_shift.sdc``
+   * - ``mlu_tile.gds``
+     - tile layout
+     - the tile flow's ``6_final.gds``, copied
+   * - ``mlu_tile.lef``, ``mlu_tile_SS.lib``, ``mlu_tile_TT.lib``, ``mlu_tile_FF.lib``
+     - tile abstract and timing models (libraries ``mlu_tile_slow``, ``mlu_tile_typical``, ``mlu_tile_fast``)
+     - ``flow/mlu_tile/views.tcl``, copied unchanged from the tile's ``views/``
+   * - ``mlu_tile.v``, ``mlu_tile_SS.spef`` to ``mlu_tile_FF.spef``
+     - tile netlist and parasitics
+     - the tile's sign-off run, copied
+   * - ``mlu_bumps.csv``, ``mlu_bumps.txt``
+     - bump assignment and its summary
+     - ``flow/mlu/bumps.py plan``, copied
+   * - ``mlu_grid.csv``, ``mlu_grid_vias.csv``
+     - supply straps by layer, net, direction, width and pitch, and vias by layer pair
+     - ``flow/mlu/bumps.py describe`` on the final database
+   * - ``mlu_scan_chains.json``, ``.order``; ``mlu_tile_scan_chains.json``, ``.order``
+     - the scan chains of the spine and of the tile, with order and inversion
+     - the scan scripts of each level, copied
+   * - ``SHA256SUMS``
+     - checksums of the files above
+     - ``make handoff``
 
-Each Liberty file is written in a session that loads its corner alone and without port drivers, because a driver would be counted into every arc.
-For flat timing of the chip, read ``mlu.v`` and ``mlu_tile.v``, link the block, and read ``mlu.spef`` with each tile's ``mlu_tile.spef`` on its instance path.
+To rebuild, run ``make handoff`` after both levels and both sign-off runs.
+``make handoff-check`` reads every view back, ``make handoff-check-bad`` shows that the read-back refuses a damaged copy, and ``make handoff-ports`` compares the block model with the routed block.
+
+Layout and abstracts
+~~~~~~~~~~~~~~~~~~~~
+
+The block GDS holds the tile's layout under the cell ``mlu_tile``, and the read-back finds it equal to ``mlu_tile.gds`` in every cell.
+Each library cell that the spine and the tile both use holds its shapes twice in ``mlu.gds``, because the flow streams the kit's cells once for the top and again inside the tile's layout.
+The geometry is the same.
+
+The block abstract is written for the chip's router:
+
+* Signal pins are where the block placed them (see Outline and pins).
+* M1 to M7 are obstructed over the whole block except the keep-out, which stays open for the thermal diode and the process monitor.
+* M8 is obstructed over the whole block, keep-out included, because it carries the block's horizontal supply straps.
+* The 84 M9 straps are the ``VDD`` and ``VSS`` pins, each at its full length, and the bumps land on them.
+  The read-back checks that each bump pad covers four straps of its own net and none of the other.
+* Between the M9 straps the block has no wiring.
+
+The tile abstract is the one the top was built with.
+It obstructs M1 to M6 over the whole tile, and its supply pins are its M6 straps.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written from the routed netlist with the sign-off parasitics of its corner, with the constraints that both modes share (``constraints/mlu.sdc``), so it keeps the arcs of the test ports.
+The clocks are propagated, so the arcs contain the block's own tree.
+Integrators should note four properties of the models, which the port comparison below measures:
+
+* The models hold no OCV derate, because the writer sets the derates aside.
+  A chip-level derate acts on their delay arcs but not on their setup and hold arcs.
+* The arcs assume an ideal edge at every input, because the models are written without port drivers (a driver would be counted into every arc).
+* An arc has one delay, the latest path, so a hold check at an output uses the latest path to it.
+* ``rst_n`` and ``reg_rst_n`` are bounded by one core period instead of being timed, and the model turns that bound into a setup arc.
+
+``VDD`` and ``VSS`` appear in every model as inputs without arcs, as the writer gives them.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC of each mode and corner is the mode's file as sign-off reads it, written back out by OpenSTA.
+Each port delay refers to the clock pin of the register nearest the tree's mean arrival at that corner, so the six files differ in that register.
+Times are in ps, the kit's unit, and the files hold no ``set_units`` line.
+The reason for every exception is given in ``constraints/mlu.sdc``.
+
+Parasitics and netlists
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The parasitics are the sign-off extraction of each level.
+The kit has one set of extraction rules, so the three corner files of a level are the same.
+A netlist goes out only if the sign-off run's netlist equals the flow's, which shows that the run read this database.
+The tile's SPEF uses ``|`` as its divider, because its escaped net names contain ``/``.
+For flat timing of the chip, link ``mlu.v`` with ``mlu_tile.v``, read ``mlu_SS.spef`` and then ``mlu_tile_SS.spef`` on each tile instance (``read_spef -path u_tile_0``).
+
+Read-back and port comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads the LEF, Liberty, netlist, SPEF and SDC in OpenROAD, one session for each level, corner and block mode, and the GDS in KLayout.
+A session fails on a missing or empty view, a file that does not parse, pins that differ between the LEF, the Liberty and the netlist, a driver with a load and no parasitics, and any warning in its log.
+With the SDC read, it reports the worst slack.
+These sessions read the kit's sequential libraries without the ICG condition that leaves gated registers untimed in shift mode, as sign-off does.
+
+``make handoff-ports`` times the routed block and the model (in a one-instance netlist) under the same mode constraints at SS and FF, once with the 5% derates and once without, and writes ``mlu_ports.txt``.
+Both count every port delay from the clock port, because the model has no register to refer to.
+The report lists by port group the slack differences beyond 5 ps.
+
+The folder ``check/`` under ``build/handoff/`` holds the logs and working files of these targets and is not part of the hand-off.

@@ -1,0 +1,218 @@
+# SOURCES AND CORNERS
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+
+# Each level's extraction and netlist go out as its sign-off run wrote them.
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mlu
+HANDOFF_TILE_SIGNOFF ?= $(BUILD)/signoff/mlu_tile
+
+# The levels' own files are named by absolute path, which no flow rule names, so that building the views never
+# rebuilds a level behind the database that was signed off.
+HANDOFF_TOP = $(abspath $(TOP_RESULTS))
+HANDOFF_TILE = $(abspath $(TILE_RESULTS))
+HANDOFF_TILE_VIEWS = $(abspath $(TILE_OUT))/views
+
+HANDOFF_WORK = $(HANDOFF)/check
+HANDOFF_LOGS = $(HANDOFF_WORK)/logs
+
+.PHONY: handoff handoff-check handoff-check-bad handoff-ports
+
+# Recipe lines made by foreach are separated by this.
+define handoff_line
+
+
+endef
+
+# KIT FILES
+# One variable of the flow's platform settings, read through the tile's configuration.
+handoff_kit = $$($(TILE_FLOW) print-$(1) | sed -n 's/^$(1): //p')
+handoff_kit_corner = $(if $(filter SS,$(1)),WC,$(if $(filter FF,$(1)),BC,TC))
+
+# The kit's ICG cells put a condition on their falling arc under which OpenSTA passes no rising edge through a
+# gate held open by scan_en, which would leave the gated registers untimed in shift mode. Every session here reads
+# the sequential libraries without that condition, as sign-off and flat timing do.
+HANDOFF_LIBERTY = $(HANDOFF_WORK)/liberty
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_LIBERTY)/%.list): $(HANDOFF_LIBERTY)/%.list: flow/mlu_tile/config.mk
+	mkdir -p $(@D)/$*
+	rm -f $@.part
+	for file in $(call handoff_kit,$(call handoff_kit_corner,$*)_NLDM_LIB_FILES); do \
+	  case $$file in \
+	    *SEQ*) perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $$file \
+	             > $(@D)/$*/$$(basename $$file); \
+	           echo $(@D)/$*/$$(basename $$file) >> $@.part ;; \
+	    *) echo $$file >> $@.part ;; \
+	  esac; \
+	done
+	test -s $@.part
+	mv $@.part $@
+
+# LAYOUT
+$(HANDOFF)/mlu.gds: $(HANDOFF_TOP)/6_final.gds
+$(HANDOFF)/mlu_tile.gds: $(HANDOFF_TILE)/6_final.gds
+$(HANDOFF)/mlu.gds $(HANDOFF)/mlu_tile.gds:
+	mkdir -p $(@D)
+	cp $< $@
+
+# NETLISTS
+# The netlist goes out with the sign-off run's parasitics, so that run must have read this database: its netlist
+# has to equal the flow's.
+$(HANDOFF)/mlu.v: $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_TOP)/6_final.v
+$(HANDOFF)/mlu_tile.v: $(HANDOFF_TILE_SIGNOFF)/layout/final.v $(HANDOFF_TILE)/6_final.v
+$(HANDOFF)/mlu.v $(HANDOFF)/mlu_tile.v:
+	mkdir -p $(@D)
+	cmp -s $^ || { echo "$(word 1,$^) differs from $(word 2,$^): sign-off read another database"; exit 1; }
+	cp $< $@
+
+# PARASITICS
+$(HANDOFF_CORNERS:%=$(HANDOFF)/mlu_%.spef): $(HANDOFF)/mlu_%.spef: $(HANDOFF_TOP_SIGNOFF)/parasitics/%.spef $(HANDOFF)/mlu.v
+	cp $< $@
+
+$(HANDOFF_CORNERS:%=$(HANDOFF)/mlu_tile_%.spef): $(HANDOFF)/mlu_tile_%.spef: $(HANDOFF_TILE_SIGNOFF)/parasitics/%.spef \
+	$(HANDOFF)/mlu_tile.v
+	cp $< $@
+
+# TILE ABSTRACT AND MODELS
+# The views that the top was built and signed off with, unchanged.
+$(HANDOFF)/mlu_tile.lef: $(HANDOFF_TILE_VIEWS)/mlu_tile.lef
+$(HANDOFF)/mlu_tile_SS.lib: $(HANDOFF_TILE_VIEWS)/mlu_tile_slow.lib
+$(HANDOFF)/mlu_tile_TT.lib: $(HANDOFF_TILE_VIEWS)/mlu_tile_typical.lib
+$(HANDOFF)/mlu_tile_FF.lib: $(HANDOFF_TILE_VIEWS)/mlu_tile_fast.lib
+$(HANDOFF)/mlu_tile.lef $(HANDOFF_CORNERS:%=$(HANDOFF)/mlu_tile_%.lib):
+	mkdir -p $(@D)
+	cp $< $@
+
+# BLOCK ABSTRACT AND MODELS
+# One session for each corner. The slow one also writes the abstract.
+handoff_view_inputs = $(HANDOFF_TOP)/6_final.odb $(HANDOFF)/mlu_$(1).spef $(HANDOFF)/mlu_tile_$(1).lib \
+	$(HANDOFF_LIBERTY)/$(1).list flow/mlu/views.tcl constraints/mlu.sdc
+
+handoff_views = mkdir -p $(HANDOFF_LOGS) && \
+	VIEWS_CORNER=$(1) VIEWS_LIBS="$$(cat $(HANDOFF_LIBERTY)/$(1).list) $(HANDOFF)/mlu_tile_$(1).lib" \
+	VIEWS_DB=$(HANDOFF_TOP)/6_final.odb VIEWS_SPEF=$(HANDOFF)/mlu_$(1).spef VIEWS_OUT=$(HANDOFF) VIEWS_LEF=$(2) \
+	openroad -no_splash -exit -threads $(HANDOFF_THREADS) flow/mlu/views.tcl > $(HANDOFF_LOGS)/views_$(1).log 2>&1 \
+	|| { tail -n 20 $(HANDOFF_LOGS)/views_$(1).log; exit 1; }
+
+$(HANDOFF)/mlu_SS.lib $(HANDOFF)/mlu.lef &: $(call handoff_view_inputs,SS)
+	$(call handoff_views,SS,$(HANDOFF)/mlu.lef)
+
+$(HANDOFF)/mlu_TT.lib: $(call handoff_view_inputs,TT)
+	$(call handoff_views,TT,)
+
+$(HANDOFF)/mlu_FF.lib: $(call handoff_view_inputs,FF)
+	$(call handoff_views,FF,)
+
+# BLOCK CONSTRAINTS
+# Each mode's constraints as sign-off reads them at each corner, written out with the register that the port
+# delays refer to.
+handoff_sdc = mkdir -p $(HANDOFF_LOGS) && \
+	SDC_LIBS="$$(cat $(HANDOFF_LIBERTY)/$(2).list) $(HANDOFF)/mlu_tile_$(2).lib" SDC_DB=$(HANDOFF_TOP)/6_final.odb \
+	SDC_SPEF=$(HANDOFF)/mlu_$(2).spef SDC_MODE_FILE=constraints/mlu_$(1).sdc SDC_OUT=$(HANDOFF)/mlu_$(1)_$(2).sdc \
+	openroad -no_splash -exit -threads $(HANDOFF_THREADS) scripts/handoff_sdc.tcl \
+	> $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/sdc_$(1)_$(2).log; exit 1; }
+
+$(HANDOFF_CORNERS:%=$(HANDOFF)/mlu_func_%.sdc): $(HANDOFF)/mlu_func_%.sdc: $(HANDOFF_TOP)/6_final.odb \
+	$(HANDOFF)/mlu_%.spef $(HANDOFF)/mlu_tile_%.lib $(HANDOFF_LIBERTY)/%.list scripts/handoff_sdc.tcl \
+	constraints/mlu.sdc constraints/mlu_func.sdc
+	$(call handoff_sdc,func,$*)
+
+$(HANDOFF_CORNERS:%=$(HANDOFF)/mlu_shift_%.sdc): $(HANDOFF)/mlu_shift_%.sdc: $(HANDOFF_TOP)/6_final.odb \
+	$(HANDOFF)/mlu_%.spef $(HANDOFF)/mlu_tile_%.lib $(HANDOFF_LIBERTY)/%.list scripts/handoff_sdc.tcl \
+	constraints/mlu.sdc constraints/mlu_shift.sdc
+	$(call handoff_sdc,shift,$*)
+
+# GRID, BUMPS AND SCAN CHAINS
+$(HANDOFF)/mlu_bumps.csv: $(abspath $(TOP_HANDOFF))/bumps.csv
+$(HANDOFF)/mlu_bumps.txt: $(abspath $(TOP_HANDOFF))/bumps.txt
+$(HANDOFF)/mlu_scan_chains.json: $(abspath $(TOP_OUT))/scan_chains.json
+$(HANDOFF)/mlu_scan_chains.order: $(abspath $(TOP_OUT))/scan_chains.order
+$(HANDOFF)/mlu_tile_scan_chains.json: $(abspath $(TILE_OUT))/scan_chains.json
+$(HANDOFF)/mlu_tile_scan_chains.order: $(abspath $(TILE_OUT))/scan_chains.order
+$(addprefix $(HANDOFF)/,mlu_bumps.csv mlu_bumps.txt mlu_scan_chains.json mlu_scan_chains.order \
+	mlu_tile_scan_chains.json mlu_tile_scan_chains.order):
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/mlu_grid.csv $(HANDOFF)/mlu_grid_vias.csv &: $(HANDOFF_TOP)/6_final.odb flow/mlu/bumps.py
+	mkdir -p $(HANDOFF_WORK)/grid $(HANDOFF_LOGS)
+	openroad -python -no_splash -exit flow/mlu/bumps.py describe $< $(HANDOFF_WORK)/grid > $(HANDOFF_LOGS)/grid.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_LOGS)/grid.log; exit 1; }
+	cp $(HANDOFF_WORK)/grid/grid.csv $(HANDOFF)/mlu_grid.csv
+	cp $(HANDOFF_WORK)/grid/vias.csv $(HANDOFF)/mlu_grid_vias.csv
+
+# HAND-OFF
+HANDOFF_BLOCK = mlu.gds mlu.lef mlu.v $(foreach corner,$(HANDOFF_CORNERS),mlu_$(corner).lib mlu_$(corner).spef \
+	$(foreach mode,$(HANDOFF_MODES),mlu_$(mode)_$(corner).sdc))
+HANDOFF_TILE_FILES = mlu_tile.gds mlu_tile.lef mlu_tile.v \
+	$(foreach corner,$(HANDOFF_CORNERS),mlu_tile_$(corner).lib mlu_tile_$(corner).spef)
+HANDOFF_OTHER = mlu_bumps.csv mlu_bumps.txt mlu_grid.csv mlu_grid_vias.csv mlu_scan_chains.json \
+	mlu_scan_chains.order mlu_tile_scan_chains.json mlu_tile_scan_chains.order
+HANDOFF_FILES = $(HANDOFF_BLOCK) $(HANDOFF_TILE_FILES) $(HANDOFF_OTHER)
+
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
+	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+
+# READ-BACK
+# Every view is read once by the tool an integrator would use: LEF, Liberty, netlist, SPEF and SDC by OpenROAD,
+# one session for each level and corner and, at the block, each mode, and the GDS by KLayout. A session fails on
+# a missing or unreadable view, on views of one level that disagree, and on any warning in its log.
+handoff_check_session = CHECK_DIR=$(4) CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(3) \
+	CHECK_LEFS="$(call handoff_kit,TECH_LEF) $(call handoff_kit,SC_LEF) $(call handoff_kit,ADDITIONAL_LEFS)" \
+	CHECK_LIBS="$$(cat $(HANDOFF_LIBERTY)/$(2).list)" \
+	openroad -no_splash -exit -threads $(HANDOFF_THREADS) scripts/handoff_check.tcl > $(5) 2>&1
+
+handoff_check = mkdir -p $(HANDOFF_LOGS) && $(call handoff_check_session,$(1),$(2),$(3),$(HANDOFF),$(HANDOFF_LOGS)/check_$(1)_$(2)$(if $(3),_$(3)).log) \
+	|| { grep "^FAIL" $(HANDOFF_LOGS)/check_$(1)_$(2)$(if $(3),_$(3)).log || tail -n 20 $(HANDOFF_LOGS)/check_$(1)_$(2)$(if $(3),_$(3)).log; exit 1; }; \
+	grep "^PASS" $(HANDOFF_LOGS)/check_$(1)_$(2)$(if $(3),_$(3)).log; \
+	! grep -E "^\[(WARNING|ERROR)" $(HANDOFF_LOGS)/check_$(1)_$(2)$(if $(3),_$(3)).log
+
+handoff-check: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_CORNERS:%=$(HANDOFF_LIBERTY)/%.list)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_check,mlu_tile,$(corner),)$(handoff_line))
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_check,mlu,$(corner),$(mode))$(handoff_line)))
+	$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF)
+
+# The read-back must refuse a copy of the views in which the block's slow SPEF is cut off halfway.
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+
+handoff-check-bad: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_LIBERTY)/SS.list
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	for file in $(HANDOFF_FILES); do ln -s $(abspath $(HANDOFF))/$$file $(HANDOFF_BAD)/$$file; done
+	rm $(HANDOFF_BAD)/mlu_SS.spef
+	head -c $$(( $$(stat -c %s $(HANDOFF)/mlu_SS.spef) / 2 )) $(HANDOFF)/mlu_SS.spef > $(HANDOFF_BAD)/mlu_SS.spef
+	! $(call handoff_check_session,mlu,SS,func,$(HANDOFF_BAD),$(HANDOFF_BAD)/check.log)
+	grep "^FAIL" $(HANDOFF_BAD)/check.log
+	grep -q "^FAIL  mlu SS func: mlu_SS.spef: " $(HANDOFF_BAD)/check.log
+	@echo "the read-back refused the truncated SPEF, as it must"
+
+# PORT TIMING OF THE BLOCK MODEL
+# The routed block with its parasitics and the Liberty model in a one-instance netlist are timed under the same
+# constraints at SS and FF in each mode, and the slack at every port is compared.
+HANDOFF_PORT_CORNERS = SS FF
+HANDOFF_PORTS = $(HANDOFF_WORK)/ports
+
+handoff_ports = PORTS_SIDE=$(1) PORTS_MODE=$(2) PORTS_CORNER=$(3) PORTS_SDC=constraints/mlu_$(2).sdc \
+	PORTS_LIBS="$$(cat $(HANDOFF_LIBERTY)/$(3).list) $(4)" PORTS_NETLIST=$(5) PORTS_TOP=$(6) PORTS_SPEF=$(7) \
+	PORTS_OUT=$(HANDOFF_PORTS)/$(1)_$(2)_$(3).txt \
+	sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_ports.tcl > $(HANDOFF_LOGS)/ports_$(1)_$(2)_$(3).log 2>&1 \
+	|| { tail -n 20 $(HANDOFF_LOGS)/ports_$(1)_$(2)_$(3).log; exit 1; }
+
+handoff_ports_pair = \
+	$(call handoff_ports,block,$(1),$(2),$(HANDOFF)/mlu_tile_$(2).lib,$(HANDOFF)/mlu.v,mlu,$(HANDOFF)/mlu_$(2).spef); \
+	$(call handoff_ports,model,$(1),$(2),$(HANDOFF)/mlu_$(2).lib,$(HANDOFF_PORTS)/mlu_context.v,mlu_context,)
+
+$(HANDOFF)/mlu_ports.txt: $(HANDOFF)/mlu.v $(foreach corner,$(HANDOFF_PORT_CORNERS),$(HANDOFF)/mlu_$(corner).lib \
+	$(HANDOFF)/mlu_$(corner).spef $(HANDOFF)/mlu_tile_$(corner).lib $(HANDOFF_LIBERTY)/$(corner).list) \
+	scripts/handoff_ports.tcl scripts/handoff_ports.py constraints/mlu.sdc constraints/mlu_func.sdc constraints/mlu_shift.sdc
+	mkdir -p $(HANDOFF_PORTS) $(HANDOFF_LOGS)
+	$(PYTHON) scripts/handoff_ports.py context $(HANDOFF)/mlu.v mlu $(HANDOFF_PORTS)/mlu_context.v
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_PORT_CORNERS),$(call handoff_ports_pair,$(mode),$(corner))$(handoff_line)))
+	$(PYTHON) scripts/handoff_ports.py compare --report $@ --details $(HANDOFF_PORTS)/differences.tsv \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_PORT_CORNERS),\
+		--pair $(mode),$(corner),$(HANDOFF_PORTS)/block_$(mode)_$(corner).txt,$(HANDOFF_PORTS)/model_$(mode)_$(corner).txt)) \
+		--inputs "block $(HANDOFF)/mlu.v with mlu_SS.spef or mlu_FF.spef; model mlu_SS.lib or mlu_FF.lib"
+
+handoff-ports: $(HANDOFF)/mlu_ports.txt
