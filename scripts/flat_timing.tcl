@@ -102,6 +102,22 @@ sta::set_gated_clk_checks_enabled 1
 # again, the block's first, because the tiles' nets join the block's at the tile pins.
 read_parasitics $tiles
 
+# REFERENCE
+# The mean arrival that the port budgets count from, and the means of the spine's and the tiles' registers alone.
+# The top's own sign-off counts from the spine's mean, so the three agree only while the tiles are balanced.
+lassign [::clock_arrival::measure clk] name pins means
+set levels {}
+dict for {pin corners} $pins {
+  set level [lindex [level_of $pin] 0]
+  dict for {scene time} $corners { dict lappend levels $level $time }
+}
+if {![dict exists $levels spine] || ![dict exists $levels tile]} {
+  fail "no propagated clk arrival at the registers of both levels"
+}
+set level_means [dict map {level times} $levels { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+puts $report [format "REFERENCE %s %s all %.1f spine %.1f tiles %.1f" $mode $corner [sta::time_sta_ui [lindex [dict values $means] 0]] \
+  [sta::time_sta_ui [dict get $level_means spine]] [sta::time_sta_ui [dict get $level_means tile]]]
+
 # ANNOTATION CHECK
 # Drivers without a load have no net in the SPEF (spare inputs, the tree's dummy loads), so they are counted apart.
 sta::redirect_string_begin
@@ -150,14 +166,18 @@ foreach check $::env(FLAT_CHECKS) {
     set key "[lindex [level_of [get_property $end startpoint]] 0] [lindex [level_of [get_property $end endpoint]] 0]"
     set slack [get_property $end slack]
     if {[dict exists $classes $key]} {
-      lassign [dict get $classes $key] count least
-      dict set classes $key [list [incr count] [expr {min($least, $slack)}]]
+      lassign [dict get $classes $key] count least worst_end
+      if {$slack < $least} {
+        set worst_end $end
+      }
+      dict set classes $key [list [incr count] [expr {min($least, $slack)}] $worst_end]
     } else {
-      dict set classes $key [list 1 $slack]
+      dict set classes $key [list 1 $slack $end]
     }
   }
   dict for {key value} $classes {
-    puts $report [format "CLASS %s %s %s %s %s %d %.1f" $mode $corner $check {*}$key {*}$value]
+    puts $report [format "CLASS %s %s %s %s %s %d %.1f" $mode $corner $check {*}$key {*}[lrange $value 0 1]]
+    lappend worst_paths [list $side [get_property [lindex $value 2] endpoint]]
   }
 
   set ends {}

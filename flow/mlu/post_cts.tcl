@@ -1,35 +1,41 @@
 source /opt/signoff/sdc.tcl
 
 # TILE INSERTION DELAY
-# Each tile's registers sit behind its own tree, whose delay the tile's slow view gives as the earliest and latest
-# clock tree path. Their midpoint is the delay from a tile's clock pin to its registers' mean arrival.
-set view ""
-foreach file $::env(SLOW_LIB_FILES) {
-  if {[string match *mlu_tile* [file tail $file]]} {
-    set view $file
+# Each view comes with the mean arrival of the tile's registers behind its clock pin, which is what the tile's
+# port budgets and flat timing count from. The midpoint of the view's earliest and latest clock tree path lay
+# 10 ps below it at the slow corner.
+proc tile_insertion {libs} {
+  foreach file $libs {
+    if {![string match *mlu_tile* [file tail $file]]} continue
+    set arrival_file "[file rootname $file].arrival"
+    if {![file exists $arrival_file]} {
+      utl::error FLW 911 "$arrival_file is missing, so the tile's views must be written again"
+    }
+    set stream [open $arrival_file]
+    set text [read $stream]
+    close $stream
+    if {![regexp {^mean_register_arrival ([-\d.]+)\s*$} $text -> value]} {
+      utl::error FLW 915 "$arrival_file holds no mean_register_arrival"
+    }
+    return $value
   }
+  utl::error FLW 916 "no view of mlu_tile among $libs"
 }
-set stream [open $view]
-set text [read $stream]
-close $stream
-if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $text -> earliest]
-    || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $text -> latest]} {
-  utl::error FLW 911 "$view gives no clock tree path for the tile's clock pin"
-}
-set tile_insertion [expr {($earliest + $latest) / 2}]
+set tile_insertion [tile_insertion $::env(SLOW_LIB_FILES)]
+set tile_insertion_fast [tile_insertion $::env(FAST_LIB_FILES)]
 
 # ARRIVALS
-# Both figures are midway between early and late at the slow corner, in ps, as the port budgets count them.
-proc spine_arrival {} {
+# Both figures are midway between early and late, in ps, as the port budgets count them.
+proc spine_arrival {{corner slow}} {
   estimate_parasitics -placement
-  return [mean_clock_arrival clk slow]
+  return [mean_clock_arrival clk $corner]
 }
 
-proc tile_pin_arrivals {} {
+proc tile_pin_arrivals {{corner slow}} {
   set arrivals {}
   foreach name $::tile_clock_pins {
     set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
-    lappend arrivals [sta::time_sta_ui [dict get $times clk slow]]
+    lappend arrivals [sta::time_sta_ui [dict get $times clk $corner]]
   }
   return $arrivals
 }
@@ -179,11 +185,60 @@ for {set stage 0} {$stage < 40} {incr stage} {
   }
   set error $next
 }
+
+# FINE STEP
+# One delay buffer is about 24 ps at the slow corner, which could leave the levels 12 ps apart. The last buffer is
+# tried in other sizes, then one more buffer in each size, and whichever lands closest is kept.
+proc balance_error {insertion} {
+  return [expr {[mean [tile_pin_arrivals]] + $insertion - [spine_arrival]}]
+}
+set sizes {}
+foreach size {2 3 4 5 6f 8 10 12} {
+  set master [[ord::get_db] findMaster [regsub {x\d+f?_} $::env(CLOCK_DELAY_CELL) "x${size}_"]]
+  if {$master ne "NULL"} {
+    lappend sizes $master
+  }
+}
+if {$stage > 0} {
+  set last [$block findInst ${side}_clock_delay_[expr {$stage - 1}]]
+  set kept [$last getMaster]
+  foreach master $sizes {
+    $last swapMaster $master
+    set next [balance_error $tile_insertion]
+    if {abs($next) < abs($error)} {
+      set error $next
+      set kept $master
+    }
+  }
+  $last swapMaster $kept
+}
+set extra ""
+foreach master $sizes {
+  set added [add_buffer $delayed [$master getName] ${side}_clock_delay_$stage $port_location]
+  set next [balance_error $tile_insertion]
+  remove_buffer $added
+  if {abs($next) < abs($error)} {
+    set error $next
+    set extra $master
+  }
+}
+if {$extra ne ""} {
+  add_buffer $delayed [$extra getName] ${side}_clock_delay_$stage $port_location
+  incr stage
+}
+
 set spine [spine_arrival]
 set arrivals [tile_pin_arrivals]
 set tiles [mean $arrivals]
 utl::info FLW 913 [format "After balancing with %d buffers: spine %.1f ps, tile pins %.1f to %.1f ps (mean %.1f), tile registers %.1f ps." \
   $stage $spine [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $tiles [expr {$tiles + $tile_insertion}]]
+
+# The buffers level the slow corner only. The tile branch and the spine's tree hold different shares of wire, so
+# the two part at the fast corner, and the remainder is reported here.
+set spine_fast [spine_arrival fast]
+set tiles_fast [mean [tile_pin_arrivals fast]]
+utl::info FLW 917 [format "At the fast corner: spine %.1f ps, tile registers %.1f ps, tiles late by %.1f ps." \
+  $spine_fast [expr {$tiles_fast + $tile_insertion_fast}] [expr {$tiles_fast + $tile_insertion_fast - $spine_fast}]]
 
 # PORT BUDGETS
 # The SDC is read again now that the tree is built, so port delays count from the registers' mean arrival.

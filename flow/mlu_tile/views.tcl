@@ -24,10 +24,23 @@ source constraints/mlu_tile.sdc
 if {$routed} {
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
+
+  # The views' clock arcs are scalars taken at one clock slew. The top's tile branch delivers about 40 ps at the
+  # slow corner and 30 ps at the fast one (run 8), and at zero slew the views read hold on the spine's land_data
+  # wires 7 ps better than flat timing.
+  set_input_transition [dict get {slow 40 typical 35 fast 30} $::env(TILE_CORNER)] [get_ports clk]
 }
 
 # VIEWS
 write_timing_model -library_name mlu_tile_$::env(TILE_CORNER) $::env(TILE_VIEWS)/mlu_tile_$::env(TILE_CORNER).lib
+
+# MEAN ARRIVAL
+# The top balances its tile branch to the registers' mean arrival behind the clock pin, so it goes beside the view.
+if {$routed} {
+  set stream [open $::env(TILE_VIEWS)/mlu_tile_$::env(TILE_CORNER).arrival w]
+  puts $stream [format "mean_register_arrival %.1f" [mean_clock_arrival clk]]
+  close $stream
+}
 if {$::env(TILE_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/mlu_tile.lef
 }
