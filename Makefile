@@ -27,6 +27,7 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/grid.mk
 include scripts/handoff.mk
+include scripts/correlation.mk
 
 # FUNCTION
 bench: bench-tile bench-top

@@ -9,6 +9,7 @@ TILE_VERILOG ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # DFFHQx4 is kept out because it has no scan twin.
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The platform sets SET_RC_TCL itself, so the tile's wire values are given on the command line too.
 # Stages are run with the flow's do- targets, so that the flow never synthesizes again on its own behind the
 # floorplan that floorplan.py derived. This fragment keeps the order between stages.
 TILE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -19,6 +20,7 @@ TILE_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 	REPORTS_DIR=$(abspath $(TILE_REPORTS)) \
 	OBJECTS_DIR=$(abspath $(TILE_OUT)/objects) \
 	NUM_CORES=$(TILE_CORES) \
+	SET_RC_TCL=$(abspath flow/mlu_tile/wire_rc.tcl) \
 	DONT_USE_CELLS='$(TILE_DONT_USE)' \
 	TILE_VERILOG='$(TILE_VERILOG)'
 
