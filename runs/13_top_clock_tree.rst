@@ -72,14 +72,14 @@ Delaying the egress gate's clock on purpose is no way out, because ``egress_flit
 
 Flat timing on the routed study (own extraction, functional mode only, before any ECO):
 
-=====================================  ======  ========
-Figure                                 Run 8   New tree
-=====================================  ======  ========
-SS setup                               -78.1   -73.1
-SS port to tile setup                  -28.7   -25.3
-FF hold                                -20.6   -27.4 (2,721 endpoints)
-tiles late at SS / FF                  3.5 / 18.9  32.9 / 16.4
-=====================================  ======  ========
+=========================  ==========  =========================
+Figure                     Run 8       New tree
+=========================  ==========  =========================
+SS setup                   -78.1       -73.1
+SS port to tile setup      -28.7       -25.3
+FF hold                    -20.6       -27.4 (2,721 endpoints)
+tiles late at SS / FF      3.5 / 18.9  32.9 / 16.4
+=========================  ==========  =========================
 
 The new tree leaves the spine's mean arrival 33 ps below the flow's estimate at SS, so the tiles are late by that much.
 That is a wire-model error of the flow, to be removed with the corrected wire values before the balance or a rebalance of the delay chain after routing.
