@@ -163,27 +163,36 @@ We take the SDFHx1 scan flop (0.3645 um²) for every flop after the scan swap, I
 The outer-edge pins set a floor of 120.1 um on the core width (see `Pin edges`_), so a smaller area shortens the tile rather than narrowing it.
 For tiles of w × h the block is 4w + 50 by 2h + 49 um, which is 530 × 177 um at 120 × 64 um.
 The floorplan script sets w and h from the synthesized netlist with the same allowance, aspect and pin floor, so the outline and the 3:1 aspect are set again at the first synthesis.
-At the first synthesis this gave a tile of 121.176 × 55.620 um (run 1), shorter than planned because the cell area came out lower, and the top keeps the 3:1 aspect with a spine band of 65.5 um: the block is 535.680 × 178.740 um.
+At the first synthesis this gave a tile of 121.176 × 55.620 um (run 1), shorter than planned because the cell area came out lower.
+At D = 7 it gives 121.176 × 57.240 um (run 11), and the top keeps the 3:1 aspect with a spine band of 62.26 um: the block is 535.680 × 178.740 um, 95,748 um², within the outline goal of 98,500 um².
 
 
 Floorplan
 ---------
 
-The block is 535.680 × 178.740 um (3.00:1), as ``flow/mlu/floorplan.py`` derives it from the tile's outline (121.176 × 55.620 um).
+The block is 535.680 × 178.740 um (3.00:1), as ``flow/mlu/floorplan.py`` derives it from the tile's outline (121.176 × 57.240 um at D = 7).
 Coordinates are in um from the south-west corner.
 
-===================================================  =======================  ==================
-Region                                               x                        y
-===================================================  =======================  ==================
-tile T = 0 to 3, north row, R0, outer edge north     10.368 + 131.328T,       122.120 to 177.740
-                                                     121.176 wide
-tile T = 4 to 7, south row, MX, outer edge south     10.368 + 131.328(T - 4), 1.000 to 56.620
-                                                     121.176 wide
-spine band                                           0 to 535.680             56.620 to 122.120
-keep-out                                             511.680 to 535.680       77.370 to 101.370
-===================================================  =======================  ==================
+.. list-table::
+   :header-rows: 1
 
-Widths add up as 10.368 + 4 × 121.176 + 3 × 10.152 + 10.152 = 535.680, and heights as 2 × (1 + 55.620) + 65.500 = 178.740.
+   * - Region
+     - x
+     - y
+   * - tile T = 0 to 3, north row, R0, outer edge north
+     - 10.368 + 131.328T, 121.176 wide
+     - 120.500 to 177.740
+   * - tile T = 4 to 7, south row, MX, outer edge south
+     - 10.368 + 131.328(T - 4), 121.176 wide
+     - 1.000 to 58.240
+   * - spine band
+     - 0 to 535.680
+     - 58.240 to 120.500
+   * - keep-out
+     - 511.680 to 535.680
+     - 77.370 to 101.370
+
+Widths add up as 10.368 + 4 × 121.176 + 3 × 10.152 + 10.152 = 535.680, and heights as 2 × (1 + 57.240) + 62.260 = 178.740.
 The channels between tiles are 10.152 um (12 at most) and hold no cells.
 The west and east margins of about 10 um carry top-level wiring to the pins.
 Each tile's outer edge is 1 um inside the die, so the top reaches the tile pins with short stubs.
@@ -229,7 +238,8 @@ If the pin placer needs more room, the egress pins continue along the east edge 
 Spine band tracks
 ~~~~~~~~~~~~~~~~~
 
-The 47 um band holds 979 M4 tracks and 734 M6 tracks, 1,713 horizontal tracks in all.
+The plan's 47 um band held 979 M4 tracks and 734 M6 tracks, 1,713 horizontal tracks in all, and the figures below are worked at that size.
+The built band (62.26 um at D = 7) holds 1,297 M4 and 972 M6 tracks, so every share below is about three quarters of the figure given.
 If the band's M6 straps follow the tile's (a 0.672 um pair every 5.4 um), they take about 14% of the M6 tracks, which leaves 1,611 horizontal tracks.
 The bound in which four separate 272-bit dispatch buses and the 336-bit egress bus run side by side over the full width needs 4 × 272 + 336 = 1,424 tracks (88%).
 With the queue over column 1 the busiest cross-section lies just east of it and carries two dispatch buses and the egress bus, 880 tracks (55%).
