@@ -30,6 +30,58 @@ proc report_state {name} {
   return $slacks
 }
 
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# The router writes a held clock wire back without its rule entries (see ROUTING), and junctions point at entry
+# indices, so both are left out and the digest covers only the wire's geometry.
+proc wire_digest {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set digest {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    set opcode [expr {[$wire getOpcode $index] & 31}]
+    if {$opcode == 3} continue
+    if {$opcode == 2} {
+      lappend digest junction
+      continue
+    }
+    lappend digest $opcode:[$wire getData $index]
+  }
+  return $digest
+}
+
+proc ends_on_pin {net xlines ylines} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $odb::dbWireDecoder_POINT_EXT} continue
+    lassign [$decoder getPoint_ext] x y extension
+    if {$extension != 0} continue
+    if {![dict exists $xlines $x] && ![dict exists $ylines $y]} continue
+    foreach box $boxes {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # LIBRARIES
 define_corners slow fast
 foreach file $::env(SLOW_LIB_FILES) {
@@ -66,11 +118,25 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set before [report_state 5_eco_before]
 
-# SLEW REPAIR
+# ROUTED STATE BEFORE REPAIR
 set masters {}
+set places {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  set name [$inst getName]
+  dict set masters $name [[$inst getMaster] getName]
+  dict set places $name [list {*}[$inst getLocation] [$inst getOrient]]
 }
+set pins {}
+set wires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins [$net getName] [net_pins $net]
+  dict set wires [$net getName] [wire_digest $net]
+}
+
+# SLEW REPAIR
+# The fillers come out first, so that new cells go into free sites and no placed cell has to make room.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
@@ -84,95 +150,139 @@ if {$::env(ECO_REPAIR_TIMING)} {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 }
 
-# LEGALIZATION
-# Every cell that repair left alone is locked, so that only new and resized cells move.
+# PLACEMENT OF NEW CELLS
+# Every cell that was there before is locked where it stands, resized ones included, so legalization can only
+# move the new cells.
 set locked {}
 set added {}
-set changed 0
+set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
   if {![dict exists $masters $name]} {
     lappend added $name
-  }
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr changed
     continue
   }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-
-# A new cell that abuts a locked one can leave the neighbour's pin without an access point, which stopped the
-# router with DRT-1231 on a tile (run 9), so new cells keep one site clear on each side.
-if {[llength $added]} {
-  set_placement_padding -instances [get_cells $added] -left 1 -right 1
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "ECO: $changed new or resized cells"
 
-# ROUTING
-# The router can stop with DRT-1231 on a pin that it finds without an access point, on nets that the ECO did not
-# touch. The wires of every net on that cell and on the cells within 2 um of it are then taken out and routed
-# again, up to three times.
-proc unroute_around {pin} {
-  set block [ord::get_db_block]
-  set units [[ord::get_db_tech] getDbUnitsPerMicron]
-  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+set moved {}
+dict for {name place} $places {
   set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $name]]
+  if {$inst eq "NULL"} continue
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+    lappend moved $name
   }
-  if {$inst eq "NULL"} {
-    error "ECO: no cell for $pin"
-  }
-  set box [$inst getBBox]
-  set margin [expr {2 * $units}]
-  set nets {}
-  foreach other [$block getInsts] {
-    set near [$other getBBox]
-    if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
-    if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "ECO: [dict size $nets] nets unrouted around $pin"
+}
+puts "ECO: [llength $added] new cells, [llength $resized] resized, [llength $moved] placed cells moved"
+if {[llength $moved]} {
+  error "ECO: placed cells moved: [lrange $moved 0 9]"
 }
 
+# NETS TO ROUTE
+# Only nets whose pins changed, or that reach a new or resized cell, lose their wires. The router then routes
+# them from the global route and holds every other wire as it stands.
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach name [concat $added $resized] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# The first route split its wires at the boundaries of its routing boxes, which lie on the gcell lines, and a
+# piece that ends on such a line without an extension reads as a connection to any pin of its net under that
+# end. A box that starts on that line and holds none of the pin's access points then stops the router with
+# DRT-1231 (seen on an SE pin of the tile and an SI pin of the spine). Nets with such an end on one of their
+# pins are routed again as well.
+set grid [$block getGCellGrid]
+set xlines {}
+foreach x [$grid getGridX] {
+  dict set xlines $x 1
+}
+set ylines {}
+foreach y [$grid getGridY] {
+  dict set ylines $y 1
+}
+set split 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+  if {[ends_on_pin $net $xlines $ylines]} {
+    dict set touched [$net getName] $net
+    incr split
+  }
+}
+
+set unrouted 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "ECO: [dict size $touched] nets to route, $unrouted of them unrouted, $split held nets split on a pin"
+
+# ROUTING
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
-set log $::env(LOG_DIR)/5_4_eco.log
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  } message]
-  if {!$failed} break
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-    error $message
+
+# The router holds the clock tree's wires to their non-default spacing once it reads them back from the
+# database, and then finds about 600 violations against the supply rails in wires that it passed when it built
+# them. The rules are set aside while it routes and put back on the nets afterwards. Every rule here doubles
+# the spacing only, so the held clock wires keep their geometry.
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set rules [$net getName] $rule
+    $net setNonDefaultRule NULL
   }
-  set stream [open $log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
-  close $stream
-  if {![llength $pins]} {
-    error "ECO: DRT-1231 without a pin in $log"
+}
+set ruled 0
+foreach name [dict keys $touched] {
+  if {[dict exists $rules $name]} {
+    incr ruled
   }
-  global_route -start_incremental
-  unroute_around [lindex $pins end]
-  global_route -end_incremental
+}
+puts "ECO: [dict size $rules] nets with non-default rules, $ruled of them to route"
+
+file delete -force $::env(REPORTS_DIR)/5_eco_drc.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -verbose 1
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
 }
 if {[file size $::env(REPORTS_DIR)/5_eco_drc.rpt] > 0} {
   error "ECO: detailed routing left violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt"
 }
+
+set rerouted 0
+dict for {name digest} $wires {
+  if {[dict exists $touched $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [wire_digest $net] ne $digest} {
+    incr rerouted
+  }
+}
+puts "ECO: $rerouted held nets rerouted to clear violations"
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
