@@ -307,3 +307,323 @@ proc scan_stitch {domains record {first_stages {}} {first_chain 0}} {
     utl::info FLW 905 "Scan chain [dict get $entry chain] on [dict get $entry clock]: [dict get $entry length] flops, inverting [dict get $entry inverting]."
   }
 }
+
+# SCAN ENABLE
+# The tree is built after stitching, once the flops have placed locations. Its sizes come from the slow corner's
+# Liberty (SE pin 1.0 fF, 320 ps slew limit) and from twice the platform's signal wire resistance (0.065 kOhm
+# per um against 0.17 fF per um), because extraction has read about twice the placement estimate.
+# - A leaf BUFx8 drives at most 40 SE pins within a box of 24 um half-perimeter. About 40 fF of pins and 9 fF of
+#   wire give 100 ps at its output (RVT at SS), and the far pin lies within 24 um (1.6 kOhm) of wire.
+# - An inner BUFx12f sits at the centre of at most 12 buffers within 100 um. Up to 30 fF of pins and 20 fF of
+#   wire give 70 ps at its output, and no pin lies more than about 60 um (3.9 kOhm) away.
+# - The root on the port and the trunk repeaters are BUFx16f. A repeater drives from one end of its net, with a
+#   whole span of wire between it and the far pin, so the trunk's span is held to 80 um (5.2 kOhm).
+set ::scan_enable_leaf [dict create cell BUFx8 fanout 40 span 24]
+set ::scan_enable_inner [dict create cell BUFx12f fanout 12 span 100]
+set ::scan_enable_trunk [dict create cell BUFx16f fanout 8 span 80]
+
+proc scan_enable_distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Half-perimeter of the box around the items.
+proc scan_enable_span {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc scan_enable_item {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [scan_centre [$iterm getInst]] x y
+  }
+  return [list [expr {round($x)}] [expr {round($y)}] $iterm]
+}
+
+# The flop that a net reaches on its SI pin, through buffers.
+proc scan_enable_next_flop {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^SDFH} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Each chained flop's chain, traced from its scan_in port.
+proc scan_enable_chains {block} {
+  set chains {}
+  foreach port [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> chain]} continue
+    set inst [scan_enable_next_flop [$port getNet]]
+    while {$inst ne "" && ![dict exists $chains $inst]} {
+      dict set chains $inst $chain
+      set inst [scan_enable_next_flop [[$inst findITerm QN] getNet]]
+    }
+  }
+  return $chains
+}
+
+# Items are cut across the longer side of their box until each part meets the fanout and span. A cut for the
+# fanout leaves whole shares of it on each side, so that the parts come out nearly full. A cut for the span
+# falls at the middle of the box, so that an outlying load is split off alone and not with a few neighbours.
+proc scan_enable_partition {items fanout span} {
+  set count [llength $items]
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $fanout && $width + $height <= $span} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  if {$count > $fanout} {
+    set parts [expr {($count + $fanout - 1) / $fanout}]
+    set cut [expr {round($count * double($parts / 2) / $parts)}]
+  } else {
+    set middle [expr {([lindex $sorted 0 $axis] + [lindex $sorted end $axis]) / 2.0}]
+    set cut 0
+    while {[lindex $sorted $cut $axis] <= $middle} {
+      incr cut
+    }
+  }
+  return [concat [scan_enable_partition [lrange $sorted 0 $cut-1] $fanout $span] \
+                 [scan_enable_partition [lrange $sorted $cut end] $fanout $span]]
+}
+
+# A spot inside the core and off every macro. Detailed placement legalizes it later.
+proc scan_enable_spot {x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+    set moves [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 1}] $y] \
+                    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 1}] $y] \
+                    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 1}]] \
+                    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 1}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] -> x y
+  }
+  return [list $x $y]
+}
+
+# One buffer driving the items, at their centroid unless a spot is given. Returns the item of its input.
+proc scan_enable_buffer {items cell level {spot {}}} {
+  set block [ord::get_db_block]
+  set index [expr {[dict exists $::scan_enable_buffers $level] ? [llength [dict get $::scan_enable_buffers $level]] : 0}]
+  set name "scan_enable_buffer_${level}_$index"
+  set master [[ord::get_db] findMaster $cell$::scan_enable_suffix]
+  if {$master eq "NULL" || [$block findInst $name] ne "NULL" || [$block findNet "scan_enable_${level}_$index"] ne "NULL"} {
+    utl::error FLW 907 "Scan enable buffer $name: no master $cell$::scan_enable_suffix, or the name is taken"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
+  [$inst findITerm Y] connect $net
+  foreach item $items {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if {![llength $spot]} {
+    set spot [lmap axis {0 1} {
+      expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item $axis}]] / double([llength $items]))}
+    }]
+  }
+  lassign [scan_enable_spot {*}$spot] x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  dict lappend ::scan_enable_buffers $level $inst
+  return [list $x $y [$inst findITerm A]]
+}
+
+# The tree as built, walked from the port: every load reached once, and no net beyond the largest fanout and
+# span of any level. It also serves to reject a tree that another tool has built.
+proc scan_enable_check {port_name expected} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set fanout [tcl::mathfunc::max {*}[lmap setting [list $::scan_enable_leaf $::scan_enable_inner $::scan_enable_trunk] {dict get $setting fanout}]]
+  set span [tcl::mathfunc::max {*}[lmap setting [list $::scan_enable_leaf $::scan_enable_inner $::scan_enable_trunk] {dict get $setting span}]]
+  set reached 0
+  set faults {}
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set items {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      lappend items [scan_enable_item $iterm]
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        incr reached
+      }
+    }
+    set length [expr {[scan_enable_span $items] / double($dbu)}]
+    if {$loads > $fanout || $length > $span + 1} {
+      lappend faults [format "%s drives %d loads over %.1f um" [$net getName] $loads $length]
+    }
+  }
+  if {$reached != $expected || [llength $faults]} {
+    utl::error FLW 910 "Scan enable tree reaches $reached of $expected loads, [llength $faults] nets beyond $fanout loads or $span um: [lrange $faults 0 4]"
+  }
+}
+
+# The tree is built again from the port each time. Buffers already on the net are removed first, so that the
+# proc serves a net just swapped and a net that repair has buffered.
+proc scan_enable_tree {port_name} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set port [$block findBTerm $port_name]
+  set port_net [$port getNet]
+  set ::scan_enable_buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDFH.*(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> ::scan_enable_suffix]} break
+  }
+
+  # LOADS
+  set loads {}
+  set old_nets {}
+  set nets [list $port_net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          lappend nets $output
+          lappend old_nets $output
+        }
+      } else {
+        lappend loads [scan_enable_item $iterm]
+      }
+    }
+  }
+
+  # CHAIN REGIONS
+  # A load that is not a chained flop (a clock gate's test enable, a tile's scan_en pin) joins the chain of the
+  # nearest chained flop.
+  set chains [scan_enable_chains $block]
+  set chained {}
+  foreach item $loads {
+    set inst [[lindex $item 2] getInst]
+    if {[dict exists $chains $inst]} {
+      lappend chained [list {*}[lrange $item 0 1] [dict get $chains $inst]]
+    }
+  }
+  set regions {}
+  foreach item $loads {
+    set inst [[lindex $item 2] getInst]
+    if {[dict exists $chains $inst]} {
+      dict lappend regions [dict get $chains $inst] $item
+      continue
+    }
+    set best {}
+    foreach flop $chained {
+      set distance [scan_enable_distance $item $flop]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance [lindex $flop 2]]
+      }
+    }
+    dict lappend regions [expr {[llength $best] ? [lindex $best 1] : "none"}] $item
+  }
+
+  # LEAVES AND INNER LEVELS
+  # Each region is reduced level by level until one buffer drives it, or until its buffers lie too far apart
+  # to share one, when the trunk takes them all.
+  set tops {}
+  set level 0
+  dict for {chain items} $regions {
+    set setting $::scan_enable_leaf
+    set region_level 1
+    while 1 {
+      set next {}
+      set merged 0
+      foreach group [scan_enable_partition $items [dict get $setting fanout] [expr {[dict get $setting span] * $dbu}]] {
+        if {$region_level > 1 && [llength $group] == 1} {
+          lappend next [lindex $group 0]
+        } else {
+          lappend next [scan_enable_buffer $group [dict get $setting cell] $region_level]
+          incr merged
+        }
+      }
+      set items $next
+      if {[llength $items] == 1 || !$merged} break
+      incr region_level
+      set setting $::scan_enable_inner
+    }
+    lappend tops {*}$items
+    set level [expr {max($level, $region_level)}]
+  }
+
+  # TRUNK
+  # The root sits on the port. While its net would exceed the trunk's span or fanout, the buffer farthest from
+  # the port gets a repeater up to one span nearer the port. The repeater also takes the buffers around it that
+  # are no nearer the port, as long as its own net stays within the span.
+  set span [expr {[dict get $::scan_enable_trunk span] * $dbu}]
+  set fanout [dict get $::scan_enable_trunk fanout]
+  set cell [dict get $::scan_enable_trunk cell]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set origin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] {}]
+  incr level
+  set repeaters 0
+  while {[llength $tops] > $fanout || [scan_enable_span [linsert $tops 0 $origin]] > $span} {
+    set tops [lsort -integer -decreasing -index 3 [lmap item $tops {
+      list {*}[lrange $item 0 2] [scan_enable_distance $item $origin]
+    }]]
+    lassign [lindex $tops 0] x y -> distance
+    if {[incr repeaters] > 1000} {
+      utl::error FLW 908 "Scan enable trunk does not close on the port after 1000 repeaters"
+    }
+    set step [expr {$distance > $span ? double($span) / $distance : 0.5}]
+    set spot [list [expr {round($x + ([lindex $origin 0] - $x) * $step)}] [expr {round($y + ([lindex $origin 1] - $y) * $step)}] {}]
+    set taken {}
+    set kept {}
+    foreach item $tops {
+      if {[llength $taken] < $fanout && [lindex $item 3] >= [scan_enable_distance $spot $origin]
+          && [scan_enable_span [linsert $taken 0 $spot $item]] <= $span} {
+        lappend taken [lrange $item 0 2]
+      } else {
+        lappend kept [lrange $item 0 2]
+      }
+    }
+    set tops [linsert [lmap item $kept {lrange $item 0 2}] end [scan_enable_buffer $taken $cell $level [lrange $spot 0 1]]]
+  }
+  set root [scan_enable_buffer [lmap item $tops {lrange $item 0 2}] $cell $level [lrange $origin 0 1]]
+  [lindex $root 2] connect $port_net
+
+  foreach net $old_nets {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+
+  # The buffers are left unmarked. repair_design never removes a buffer and leaves a net within its limits
+  # alone, while a dont_touch buffer stops the flow's later repair with ODB-0370 when a move reaches its input.
+  set total 0
+  dict for {level insts} $::scan_enable_buffers {
+    incr total [llength $insts]
+  }
+  scan_enable_check $port_name [llength $loads]
+  utl::info FLW 909 "Scan enable tree: [llength $loads] loads in [dict size $regions] chain regions, $total buffers on [dict size $::scan_enable_buffers] levels."
+}

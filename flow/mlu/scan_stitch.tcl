@@ -8,3 +8,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 scan_stitch [list clk 4 reg_clk 1] $::env(SCAN_RECORD) $first_stages 32
+scan_enable_tree scan_en
