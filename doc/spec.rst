@@ -263,9 +263,13 @@ Clocks
 
 ``clk`` enters on the west edge inside the band.
 The top tree runs a trunk along the band's centre line and feeds the spine registers and the eight tile clock pins, each at the middle of the tile's inner edge.
-Each tile has its own tree with an insertion delay of about 150 to 250 ps, taken from the tile's timing model.
-The top drives each tile clock pin earlier by that delay, so spine and tile registers see the same mean arrival.
+Each tile has its own tree with an insertion delay of about 150 to 250 ps.
+The tile's view script writes the mean arrival of the tile's registers behind its clock pin beside each timing view (``mlu_tile_<corner>.arrival``), and the top drives each tile clock pin earlier by that delay, so spine and tile registers see the same mean arrival.
 Every port budget at both levels is measured from that mean arrival.
+
+The tile pins get a balanced branch of their own, built by ``flow/mlu/post_cts.tcl``, and delay buffers at the earlier root bring the branch and the spine's tree level.
+In the spine the tree builder would otherwise put the clock gates on one tree and the ungated registers on a second, levelled by a chain of delay buffers against a long trunk, so that the two sides drift apart with the wire model (run 13).
+The ungated registers are therefore put behind one buffer (``clk_ungated_root``) at their centroid, and the builder makes one tree over the gates and that buffer.
 
 Landing entries, descriptors, cursors, pipeline stages, bank registers, queue entries, dispatch registers and the egress register are each behind an ``mlu_clock_gate``.
 Its enable is ORed with the local reset and its SE input is ``scan_en``.

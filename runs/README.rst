@@ -129,6 +129,72 @@ Hold is at the worst of SS and FF.
      - 303
      - not recorded
      - `Top ECO on run 8 <10_top_eco.rst>`_
+   * - 11
+     - ``mlu_tile``
+     - feb936a
+     - sign-off
+     - +9.2
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 3,833
+     - `Tile at landing depth 7 <11_tile_depth7.rst>`_
+   * - 12
+     - ``mlu``
+     - ae4d0f8
+     - sign-off
+     - -41.0
+     - -519
+     - -16.8
+     - 0
+     - 0
+     - 3,306
+     - `Top at landing depth 7 <12_top_depth7.rst>`_
+   * - 13
+     - ``mlu``
+     - f5f90de, on run 8's placement
+     - detailed route (own extraction)
+     - -73.1
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - `Top clock tree through the spine's gates <13_top_clock_tree.rst>`_
+   * - 14
+     - both
+     - 1183e24, on runs 6 and 8
+     - analysis
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - `Flow wire estimates against the sign-off extraction <14_wire_correlation.rst>`_
+   * - 15
+     - ``mlu_tile``
+     - 0610091, before the commit
+     - detailed route
+     - +1.2 (after CTS)
+     - not recorded
+     - +7.8 (after CTS)
+     - 0
+     - 0
+     - not recorded
+     - `Scan enable distribution <15_scan_enable_tree.rst>`_
+   * - 16
+     - ``mlu_tile``
+     - 3f7d265 (ECO on run 11)
+     - ECO, sign-off
+     - +21.5
+     - 0
+     - +2.4
+     - not run
+     - 0
+     - 3,835
+     - `Routed ECO without moving placed cells <16_tile_eco.rst>`_
 
-``top_layout.png`` (run 8) and ``tile_layout.png`` (run 6) are the flow's own routing pictures, reduced by ``make pictures``.
+``top_layout.png`` (run 12) and ``tile_layout.png`` (run 11 after its ECO, run 16) are the flow's own routing pictures, reduced by ``make pictures``.
 ``top_floorplan.png`` is the floorplan of run 3, drawn by ``make top-image``.

@@ -19,19 +19,19 @@ mlu,synth_cells,11605
 mlu,timed_endpoints,35780
 mlu,wire_length_um,373455
 mlu_tile,bench_flits_per_kcycle,1000
-mlu_tile,bench_ingress_credits,6
+mlu_tile,bench_ingress_credits,7
 mlu_tile,bench_land_latency_cycles,7
 mlu_tile,bench_steady_end_ns,2605
 mlu_tile,bench_steady_start_ns,605
-mlu_tile,cell_area_um2,3672.21
-mlu_tile,core_area_um2,6550.04
-mlu_tile,die_area_um2,6739.81
+mlu_tile,cell_area_um2,3835.05
+mlu_tile,core_area_um2,6744.59
+mlu_tile,die_area_um2,6936.11
 mlu_tile,excepted_endpoints,0
 mlu_tile,exceptions,2
-mlu_tile,hold_slack_ns,0.004359
+mlu_tile,hold_slack_ns,0.002435
 mlu_tile,period_ns,1
-mlu_tile,power_mw,10.7156
-mlu_tile,setup_slack_ns,0.023922
-mlu_tile,synth_cells,19522
-mlu_tile,timed_endpoints,23088
-mlu_tile,wire_length_um,131181
+mlu_tile,power_mw,11.0189
+mlu_tile,setup_slack_ns,0.021463
+mlu_tile,synth_cells,20102
+mlu_tile,timed_endpoints,24142
+mlu_tile,wire_length_um,135600

@@ -6,7 +6,7 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile (`mlu_tile`
 
 ![Routed block](runs/top_layout.png)
 
-*Routed `mlu`, run 8 of [runs/](runs/README.rst): the eight tiles in two rows as hardened blocks (outer edges north and south), the spine between them, the keep-out at the east edge.*
+*Routed `mlu`, run 12 of [runs/](runs/README.rst): the eight tiles in two rows as hardened blocks (outer edges north and south), the spine between them, the keep-out at the east edge.*
 
 ## Targets and results
 
@@ -14,19 +14,19 @@ The design is **not signed off**. Figures name the run in [runs/](runs/README.rs
 
 | Target (requirements) | Measured | Source |
 | --- | --- | --- |
-| Core clock 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps | tile +23.9 ps; top -78.1 ps on 60 endpoints (queue read pointer to the egress and column registers); flat -78.1 ps | runs 6 and 8 (5f00658), `make flat-timing` |
-| Hold at SS and FF, 8 ps uncertainty | tile +4.4 ps; top -17.3 ps at FF on 578 endpoints (393 of them `land_data` into tiles 1, 3, 5, 7); flat -20.6 ps at FF on 3,894 | runs 6 and 8, `make flat-timing` |
-| Both modes (functional, scan shift) | shift setup +4.41 ns at the top; hold as in functional mode | run 8 |
-| Sustained rate depth/6 flits per cycle, up to one | 1000 flits per 1000 cycles at D = 7 | bench `test=workload` (bench run of the D = 7 commit) |
-| Ingress to scratchpad write port at most 10 cycles | 7 cycles | bench `test=workload`, run 6 sign-off |
-| Landing depth 4 to 7, planned 6 | 6 | run 1 (3531ea9) |
-| SLVT at most 35% in each tile and in the spine | tile 19.4%, spine 3.6% | runs 6 and 8, `make targets` |
-| Tile utilization 56% | 56.4% | run 6 |
-| Channels between tiles at most 12 um | 10.152 um | run 8, `make targets` |
-| Static IR drop 3% per rail at 1.25 times peak | worst tile instance 2.25% (`u_tile_0`, VSS: top 9.65 mV plus the tile's own 2.94 mV, scaled), spine 1.21%; at the workload's power the top alone drops 1.38% and the tile alone 0.42% | runs 6 and 8, `make ir-maps` |
-| Scan chain within 2% of flops over chains; register-clock flops on their own chain | every tile: 1,351 against 1,350.25 (+0.06%); spine: 1,131 against 1,130.5; `reg_clk` chain of 139 flops; shift simulation passes through all 37 chains | run 8, `make shift-sim` |
-| About 223,000 cells | 205,786 placed (8 x 23,303 tile cells + 19,362 top-level cells) | runs 6 and 8, `make targets` |
-| Timing closed in both modes at both corners, flat across the block | not met: see the first two rows | runs 6 and 8 |
+| Core clock 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps | tile +9.2 ps (run 11); top -41.0 ps on 29 endpoints (queue read pointer to the egress and column registers) and -14.6 ps from `egress_valid` to its port (run 12) | runs 11 and 12 |
+| Hold at SS and FF, 8 ps uncertainty | tile +2.5 ps (run 11); top -16.8 ps at FF on 485 endpoints, mostly `land_data` into the tiles, +1.5 ps at SS (run 12) | runs 11 and 12 |
+| Both modes (functional, scan shift) | shift setup +4.40 ns at the top; hold as in functional mode | run 12 |
+| Sustained rate depth/6 flits per cycle, up to one | 1000 flits per 1000 cycles at D = 7 | bench `test=workload`, runs 11 and 12 |
+| Ingress to scratchpad write port at most 10 cycles | 7 cycles | bench `test=workload`, runs 11 and 12 |
+| Landing depth 4 to 7, planned 6 | 7, set by the sizing rule from the counts at D = 6 | commit feb936a |
+| SLVT at most 35% in each tile and in the spine | tile 20.6%, spine 4.0% | runs 11 and 12, `make targets` |
+| Tile utilization 56% | 57.2% (die 121.176 x 57.240 um, 6,936 um2, goal at most 7,150) | run 11, `make targets` |
+| Block about 3:1, channels between tiles at most 12 um | 535.680 x 178.740 um (3.00:1, 95,748 um2, goal at most 98,500), channels 10.152 um | run 12, `make targets` |
+| Static IR drop 3% per rail at 1.25 times peak | at the workload's power the top alone drops 1.41% and the tile alone 0.38% (runs 12 and 11); per-instance maps below | runs 11 and 12, `make ir-maps` |
+| Scan chain within 2% of flops over chains; register-clock flops on their own chain | every tile: four chains of 1,416 against 1,416 (0%); spine four chains of 1,217 to 1,218, `reg_clk` chain of 139 flops | runs 11 and 12 |
+| About 223,000 cells | 214,942 placed (8 x 24,282 tile cells + 20,686 top-level cells) | runs 11 and 12, `make targets` |
+| Timing closed in both modes at both corners, flat across the block | not met: see the first two rows | runs 11 and 12 |
 
 ## Building
 
@@ -59,11 +59,17 @@ The RTL is frozen at commit feb936a, which set `LANDING_DEPTH = 7` by the sizing
 
 The design is not signed off. Each item stands in `signoff/pending` where the command judges it:
 
-- Top setup at SS: -78.1 ps on 60 paths from the ingress queue's read pointer to the egress and column registers, which sit behind clock gates that the tree clocks about 65 ps before the queue (run 8). The flow's own timing after global routing read these paths as met.
-- Top hold at FF: -17.3 ps on 578 endpoints, mostly the spine's `land_data` wires into the tiles, and 30 pins over the slew limit (run 8). The scripted ECO (`make top-eco`) repaired slew, setup and hold on the extracted wires of run 8 (to +5.3 ps setup and +5.0 ps hold by its own extraction), but its router stopped with DRT-1231, and after taking out 189 nets around that pin it ended with 303 violations, so the stage refused the result (run 10).
-- Flat timing (`make flat-timing`) fails on the same paths, and reads hold on the spine-to-tile paths 3 ps worse than the top's own timing through the tile's views.
-- The tile's sign-off is OPEN on 18 scan enable pins over the slew limit at FF (worst 332 ps, run 6). The tile ECO cleared the same kind of miss on run 4 (run 9); on run 6 it stopped with DRT-1231.
-- The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin; it stands with a 'tool:' reason, was tried again with signoff 1.6d (run 8) with the same result, and the tile's own electrical check stands in for it.
+- Top setup at SS: -41.0 ps on 29 paths from the ingress queue's read pointer to the egress and column registers (run 12). The clock tree of run 13 (committed after run 12 started) levels gated and ungated registers on one tree, which brought the flow's view and the extraction within 54 ps of each other instead of 124 ps, but on run 8's placement the path still read -73.1 ps routed. With no skew at all the 6:1 head select and the 440 um to the egress register leave it about 20 ps short, so the next step is a head register in the ingress queue (an RTL change not yet made).
+- Top output setup: -14.6 ps from `egress_valid` to its port (run 12).
+- Top hold at FF: -16.8 ps on 485 endpoints, mostly the spine's dispatch registers into the tiles' `land_data` (run 12). The flow's estimate reads these paths 25 to 41 ps optimistic (run 14), against a hold margin of 10 ps in the flow.
+- 22 spine pins over the slew limit at SS, worst 410 ps (run 12). The routed ECO, which repairs slew, setup and hold on the extracted wires, routed clean on the tile (runs 16 and on run 6) but has not run on run 12.
+- The tile's sign-off on run 11 was OPEN on 29 pins of one bank crossbar net over the slew limit at FF (worst 336 ps); the routed ECO on run 11 cleared them (run 16).
+- Flat timing (`make flat-timing`) across runs 11 and 12 fails on the same top paths.
+- The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin; it stands with a 'tool:' reason, was tried again with signoff 1.6d on runs 8 and 12 with the same result, and the tile's own electrical check stands in for it.
 - Mutants: at the tile, `same_bank[3]` of the address generator and the reset term of a landing entry's clock gate survive (both reasoned in [runs/02_tile_signoff.rst](runs/02_tile_signoff.rst)); at the top, one descriptor's cursor reset, which the same reset already clears through the descriptor.
-- The hand-off views have not been written from a signed-off database.
-- `make signoff` has not been run from a clean checkout since the ECO stages joined the flow; as they stand, both would stop it (runs 9 and 10), and the figures above come from the stages run one target at a time.
+- The block's Liberty model reads the ports up to 44 ps optimistic at SS against the routed block, because the writer leaves out the OCV derates (see the integration notes, Hand-off views).
+- `make signoff` has not been run from a clean checkout. Runs 11 and 12 were each run stage by stage, and the scan enable tree (run 15), the wire values of run 14 and the clock tree of run 13 were committed after them, so HEAD's next build differs from both.
+
+## Release
+
+There is no release yet: the block is not signed off, and `signoff run --release` has not been run.
