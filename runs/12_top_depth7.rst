@@ -48,3 +48,25 @@ The hold misses are again the spine's dispatch registers into the tiles' ``land_
 The level check fails because the tile's own sign-off (run 11) is not a pass, and the record because the run was compared with run 8's figures.
 
 Not run on this database: the routed ECO, which would repair slew, setup and hold on the extracted wires; the corrected tree of run 13 and the scan enable tree of run 15, which were committed after this run started.
+
+Own checks
+----------
+
+``make -k flat-timing ir-maps shift-sim`` on the sign-off outputs of runs 12 and 11 (the tile before its ECO), and ``make targets``:
+
+.. code-block:: text
+
+   FAIL  setup at func SS: WNS -41.0 ps, 87 endpoints
+   FAIL  hold at func FF: WNS -23.6 ps, 3881 endpoints
+   REFERENCE func SS all 582.9 spine 572.2 tiles 584.0
+   REFERENCE func FF all 373.6 spine 351.1 tiles 376.1
+   IR MAPS PASS
+   shift simulation: PASS
+   ok    placed cells in all: 214998 (8 x 24289 + 20686)
+
+Flat setup fails on the 29 spine paths above, 57 port-to-tile paths (-19.3 ps) and one spine-to-port path (-2.8 ps).
+Flat hold fails at FF on 3,881 spine-to-tile paths in both modes.
+The tiles' registers arrive 12 ps after the spine's at SS and 25 ps at FF, from the balance to the midpoint of the view's clock-tree paths that run 13 replaces.
+The IR maps pass with the worst instance ``u_tile_4`` on VSS at 2.24% at 1.25 times peak, and the spine at 1.60%.
+The shift simulation and ``make targets`` read the tile's netlist after its ECO (run 16), whose 7 buffers sit on bank crossbar nets, while the top was built with the tile's views from before it.
+

@@ -23,10 +23,10 @@ The design is **not signed off**. Figures name the run in [runs/](runs/README.rs
 | SLVT at most 35% in each tile and in the spine | tile 20.6%, spine 4.0% | runs 11 and 12, `make targets` |
 | Tile utilization 56% | 57.2% (die 121.176 x 57.240 um, 6,936 um2, goal at most 7,150) | run 11, `make targets` |
 | Block about 3:1, channels between tiles at most 12 um | 535.680 x 178.740 um (3.00:1, 95,748 um2, goal at most 98,500), channels 10.152 um | run 12, `make targets` |
-| Static IR drop 3% per rail at 1.25 times peak | at the workload's power the top alone drops 1.41% and the tile alone 0.38% (runs 12 and 11); per-instance maps below | runs 11 and 12, `make ir-maps` |
-| Scan chain within 2% of flops over chains; register-clock flops on their own chain | every tile: four chains of 1,416 against 1,416 (0%); spine four chains of 1,217 to 1,218, `reg_clk` chain of 139 flops | runs 11 and 12 |
+| Static IR drop 3% per rail at 1.25 times peak | worst tile instance 2.24% (`u_tile_4`, VSS: top 9.87 mV plus the tile's own 2.67 mV, scaled), spine 1.60%; at the workload's power the top alone drops 1.41% and the tile alone 0.38% ([picture](runs/ir_vss.png)) | runs 11 and 12, `make ir-maps` |
+| Scan chain within 2% of flops over chains; register-clock flops on their own chain | every tile: four chains of 1,416 against 1,416 (0%); spine four chains of 1,217 to 1,218, `reg_clk` chain of 139 flops; the shift simulation passes through all 37 chains | runs 11 and 12, `make shift-sim` |
 | About 223,000 cells | 214,942 placed (8 x 24,282 tile cells + 20,686 top-level cells) | runs 11 and 12, `make targets` |
-| Timing closed in both modes at both corners, flat across the block | not met: see the first two rows | runs 11 and 12 |
+| Timing closed in both modes at both corners, flat across the block | tile closed at its own sign-off (SIGNOFF PASS, run 16); top not met (first two rows); flat -41.0 ps setup at SS on 87 endpoints, -23.6 ps hold at FF on 3,881 | runs 12 and 16, `make flat-timing` on runs 12 and 11 |
 
 ## Building
 
@@ -63,8 +63,8 @@ The design is not signed off. Each item stands in `signoff/pending` where the co
 - Top output setup: -14.6 ps from `egress_valid` to its port (run 12).
 - Top hold at FF: -16.8 ps on 485 endpoints, mostly the spine's dispatch registers into the tiles' `land_data` (run 12). The flow's estimate reads these paths 25 to 41 ps optimistic (run 14), against a hold margin of 10 ps in the flow.
 - 22 spine pins over the slew limit at SS, worst 410 ps (run 12). The routed ECO, which repairs slew, setup and hold on the extracted wires, routed clean on the tile (runs 16 and on run 6) but has not run on run 12.
-- The tile's sign-off on run 11 was OPEN on 29 pins of one bank crossbar net over the slew limit at FF (worst 336 ps); the routed ECO on run 11 cleared them (run 16).
-- Flat timing (`make flat-timing`) across runs 11 and 12 fails on the same top paths.
+- The tile's own sign-off passes: `signoff run signoff/mlu_tile.toml` gave SIGNOFF PASS on run 11 after its routed ECO (run 16, commit 3f7d265), built stage by stage and not by a clean `make signoff`. Run 11 alone was OPEN on 29 pins of one bank crossbar net over the slew limit at FF (worst 336 ps), which the ECO cleared. The top (run 12) was built and signed off with the tile's views from before that ECO.
+- Flat timing (`make flat-timing`, run 12 with run 11) fails on the same top paths, on 57 port-to-tile paths (-19.3 ps) and on 3,881 spine-to-tile hold paths at FF (-23.6 ps); it shows the tiles' registers 12 ps (SS) and 25 ps (FF) after the spine's, from run 12's balance to the view's clock-tree midpoint, which the tree of run 13 replaces.
 - The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin; it stands with a 'tool:' reason, was tried again with signoff 1.6d on runs 8 and 12 with the same result, and the tile's own electrical check stands in for it.
 - Mutants: at the tile, `same_bank[3]` of the address generator and the reset term of a landing entry's clock gate survive (both reasoned in [runs/02_tile_signoff.rst](runs/02_tile_signoff.rst)); at the top, one descriptor's cursor reset, which the same reset already clears through the descriptor.
 - The block's Liberty model reads the ports up to 44 ps optimistic at SS against the routed block, because the writer leaves out the OCV derates (see the integration notes, Hand-off views).
