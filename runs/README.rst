@@ -195,6 +195,17 @@ Hold is at the worst of SS and FF.
      - 0
      - 3,835
      - `Routed ECO without moving placed cells <16_tile_eco.rst>`_
+   * - 17
+     - ``mlu``
+     - 7a6705d (ECO on run 8)
+     - ECO, detailed route (own extraction)
+     - -36.4
+     - not recorded
+     - -1.2
+     - not recorded
+     - 0
+     - not recorded
+     - `Top ECO on run 8 with the new stage <17_top_eco_trial.rst>`_
 
 ``top_layout.png`` (run 12) and ``tile_layout.png`` (run 11 after its ECO, run 16) are the flow's own routing pictures, reduced by ``make pictures``.
 ``top_floorplan.png`` is the floorplan of run 3, drawn by ``make top-image``.

@@ -190,8 +190,9 @@ if {[llength $moved]} {
 }
 
 # NETS TO ROUTE
-# Only nets whose pins changed, or that reach a new or resized cell, lose their wires. The router then routes
-# them from the global route and holds every other wire as it stands.
+# The resizer leaves the old wire on a net that it splits, and that wire still reaches the pins that moved to
+# the new net. Nets whose pins changed, or that reach a new or resized cell, therefore lose their wires and are
+# routed from the global route, while every other wire is held as it stands.
 set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue

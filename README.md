@@ -62,7 +62,7 @@ The design is not signed off. Each item stands in `signoff/pending` where the co
 - Top setup at SS: -41.0 ps on 29 paths from the ingress queue's read pointer to the egress and column registers (run 12). The clock tree of run 13 (committed after run 12 started) levels gated and ungated registers on one tree, which brought the flow's view and the extraction within 54 ps of each other instead of 124 ps, but on run 8's placement the path still read -73.1 ps routed. With no skew at all the 6:1 head select and the 440 um to the egress register leave it about 20 ps short, so the next step is a head register in the ingress queue (an RTL change not yet made).
 - Top output setup: -14.6 ps from `egress_valid` to its port (run 12).
 - Top hold at FF: -16.8 ps on 485 endpoints, mostly the spine's dispatch registers into the tiles' `land_data` (run 12). The flow's estimate reads these paths 25 to 41 ps optimistic (run 14), against a hold margin of 10 ps in the flow.
-- 22 spine pins over the slew limit at SS, worst 410 ps (run 12). The routed ECO, which repairs slew, setup and hold on the extracted wires, routed clean on the tile (runs 16 and on run 6) but has not run on run 12.
+- 22 spine pins over the slew limit at SS, worst 410 ps (run 12). The routed ECO, which repairs slew, setup and hold on the extracted wires, has not run on run 12. On a copy of run 8 it routed clean with no placed cell moved and cleared every slew miss, and by its own extraction took setup from -78.1 to -36.4 ps and hold at FF from -17.3 to -1.2 ps (run 17).
 - The tile's own sign-off passes: `signoff run signoff/mlu_tile.toml` gave SIGNOFF PASS on run 11 after its routed ECO (run 16, commit 3f7d265), built stage by stage and not by a clean `make signoff`. Run 11 alone was OPEN on 29 pins of one bank crossbar net over the slew limit at FF (worst 336 ps), which the ECO cleared. The top (run 12) was built and signed off with the tile's views from before that ECO.
 - Flat timing (`make flat-timing`, run 12 with run 11) fails on the same top paths, on 57 port-to-tile paths (-19.3 ps) and on 3,881 spine-to-tile hold paths at FF (-23.6 ps); it shows the tiles' registers 12 ps (SS) and 25 ps (FF) after the spine's, from run 12's balance to the view's clock-tree midpoint, which the tree of run 13 replaces.
 - The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin; it stands with a 'tool:' reason, was tried again with signoff 1.6d on runs 8 and 12 with the same result, and the tile's own electrical check stands in for it.
