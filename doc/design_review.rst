@@ -71,6 +71,22 @@ A later change to the architecture is reviewed the same way and added here.
      - medium
      - The Interface note gives x count in flits and y count in rows, takes 0 as 256, and returns the cursor to base after the last row.
      - ``+test=descriptors`` (third, ninth and seventeenth flit of that descriptor, the 257th flit with x count 0 and with y count 0, each word checked at its bank and bank address), model tests in ``model/test_mlu_model.py``
+   * - R12
+     - Queue head copy (Specification, Queue head copy). The queue holds only the head, and at edge t the head advances with no flit written. The copy's select then took the stale entry after the head only because of a term in ``write``, while the head is invalid at t+1 and the next write loads the copy again, so the term did nothing in any legal case.
+     - low
+     - The term is removed, and the select reads the head's valid flag and the read and write pointers alone.
+     - every bench run at both levels; ``make four-state``
+   * - R13
+     - Queue head copy. One flit is in the queue and the head advances with no write. The copy loads the stale entry after the head and loads again when the next flit arrives, so a stream of one flit every two cycles loads the 336-bit copy twice for each flit.
+     - low
+     - None. At the peak workload of one flit per cycle every load is used, so the power and IR figures are unchanged, and a qualified enable would put the next entry's valid flag into the gate's enable path.
+     - ``+test=workload`` power activity at sign-off
+
+The head copy was reviewed the same way after runs/13 showed the E2 path from the read pointer about 20 ps short with no clock skew.
+The review worked an empty queue, one entry with a write at the advancing edge, a full queue at D = 7 and D = 4 with a write and an advance at one edge, the pointer wrap, a head blocked for 20 cycles, core resets of one to three cycles in mid-traffic and scan shift through the new gate.
+It compared the new queue with the old one by a property check at reduced width (two flit bits, two route bits, two tiles, D = 7 and D = 4), which found every output equal whenever the head is valid and failed, as it must, with either write path of the copy removed.
+That check and the review's own queue testbench are not kept in the repository.
+The review found no fault of high or medium severity.
 
 The budget pass recomputed the tile and block outline, the pin counts on every edge, the spine band's tracks, the one-cycle spine paths at SS with derates and uncertainty, the port budgets and the IR split, and showed no further fault.
 It noted that a 120 × 64 um tile sits near 51% utilization at the estimated cell area, so the tile outline and the 3:1 aspect are set again at the first synthesis (Specification, Tile outline).

@@ -23,8 +23,10 @@ Each row names the registers loaded at that edge and the work done in the cycle 
 Edge  Where             Loaded at the edge             Work in the cycle before
 ====  ================  =============================  ==============================
 E0    spine, west       ingress register               flit on the ingress pins
-E1    spine             ingress queue entry            membership (bitmask or rectangle, ANDed with the tile enables) and route rewrite
-E2    spine             quadrant dispatch registers,   head advance decision, queue read, fan-out along the band
+E1    spine             ingress queue entry, and the   membership (bitmask or rectangle, ANDed with the tile enables) and route rewrite
+                        head copy when the queue is
+                        empty
+E2    spine             quadrant dispatch registers,   head advance decision, fan-out along the band from the head copy
                         egress register,
                         ``ingress_credit``, slot and
                         egress counters
@@ -107,7 +109,7 @@ File                          Level   Flops  Work
 ``mlu.sv``                    top     0      spine and the eight tiles, wiring only
 ``mlu_spine.sv``              spine   1,450  ingress register, four quadrant dispatch registers (272 bits and two ``land_valid`` each), registered tile resets
 ``mlu_route_decode.sv``       spine   0      membership and route rewrite
-``mlu_ingress_queue.sv``      spine   2,080  D entries of 345 bits (flit, member bits, replica flag), head and tail
+``mlu_ingress_queue.sv``      spine   2,420  D entries of 345 bits (flit, member bits, replica flag), head copy of 336 bits, head and tail
 ``mlu_slot_credit.sv``        spine   40     slot counters, ``land_free`` capture, owed ingress credits, head advance decision
 ``mlu_egress.sv``             spine   345    egress register, egress credit counter, R+32 start counter
 ``mlu_register_port.sv``      spine   225    register file and handshake on ``reg_clk`` (160), shadow map on ``clk`` (65)
@@ -432,16 +434,34 @@ Item                                                               ps
 =================================================================  =====
 period less setup uncertainty                                      970
 5% late derate on about 900 ps of path                             -45
-clock to output of the head flop (DFFHQNx1 at SS, light load)      -90
+clock to output of the head copy (DFFHQNx1 at SS, light load)     -90
 setup of the clock gate enable (ICGx1 at SS)                       -60
-queue read, 6 to 1                                                 -100
-left for the wire and its repeaters                                675
+left for the wire and its repeaters                                775
 allotted to the 290 um wire                                        350
-margin                                                             325
+margin                                                             425
 =================================================================  =====
 
-The load enable carries the head decision instead of the queue read, and we allot it 200 ps, which leaves 225 ps of margin.
+The load enable carries the head decision, and we allot it 200 ps, which leaves 325 ps of margin.
 The fan-out is limited by tracks rather than by delay.
+
+The built block is longer than this plan.
+In the routed tops of runs 8 and 13 the egress register sits some 440 um east of the queue, and the registers behind the clock gates were clocked up to 30 ps before the read pointer.
+The E2 path then started at the read pointer and ran through about 245 ps of buffering to 336 select pins, the 6-to-1 entry multiplexer and the 440 um of wire, and it missed by about 20 ps even with no skew (runs/13).
+The queue therefore keeps a copy of its head entry in registers of its own (see `Queue head copy`_), so the E2 path starts at a flop next to its long wire.
+
+Queue head copy
+~~~~~~~~~~~~~~~
+
+The head's data (272 flit bits and the 64-bit replica route) is held in a 336-bit register behind its own clock gate, beside the D entries.
+Whenever the head is valid the copy equals the entry under the read pointer, and the dispatch and egress registers load from it at E2.
+
+* At an edge where the head advances, the copy loads the entry after the head, or the flit written into that entry at the same edge when the queue held only the head.
+* At an edge where the queue is empty and a flit is written, the copy loads that flit (E1), so a flit reaches E2 exactly as before.
+* At every other edge the gate stays shut, so a blocked head keeps its copy.
+
+The multiplexer in front of the copy selects by the read pointer, the write pointer and the head's valid flag, which are all flops, so the head decision reaches only the gate's enable.
+The member bits and the replica flag were already kept in head registers of the same kind.
+The copy adds no cycle, so both credit loops are unchanged, and it costs 336 flops and one clock gate.
 
 
 Protocol model

@@ -33,9 +33,16 @@ module mlu_ingress_queue
   logic [CONTROL_WIDTH-1:0] entry_control [DEPTH];
   logic [DATA_WIDTH-1:0]    entry_data [DEPTH];
   logic [CONTROL_WIDTH-1:0] next_head_control;
+  logic [DEPTH-1:0]         following_pointer;
+  logic [DATA_WIDTH-1:0]    write_data;
+  logic [DATA_WIDTH-1:0]    following_data;
+  logic                     take_write;
+  logic                     head_load;
+  logic                     head_clk;
   logic [DATA_WIDTH-1:0]    head_data;
 
   assign write_control = {write_replica, write_members};
+  assign write_data = {write_replica_route, write_flit};
   assign write_entry = write ? write_pointer : '0;
   assign read_entry = advance ? read_pointer : '0;
   assign next_read_pointer = advance ? {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]} : read_pointer;
@@ -56,7 +63,7 @@ module mlu_ingress_queue
 
     always_ff @(posedge entry_clk) begin
       stored_control <= write_control;
-      stored_data <= {write_replica_route, write_flit};
+      stored_data <= write_data;
     end
 
     assign entry_control[i] = stored_control;
@@ -103,13 +110,34 @@ module mlu_ingress_queue
     end
   end
 
+  // The head's data is a copy of the entry under the read pointer, so the
+  // dispatch and egress registers load from flops and not through the
+  // entry multiplexer. As the head advances, the copy loads the entry after
+  // it, or the flit being written there at the same edge. An empty queue
+  // loads the flit being written. The advance decision reaches only the
+  // clock gate, and the multiplexer selects from flops.
+  assign following_pointer = {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+  assign take_write = !head_valid | |(write_pointer & following_pointer);
+  assign head_load = advance | (write & !head_valid);
+
   always_comb begin
-    head_data = '0;
+    following_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (read_pointer[i]) begin
-        head_data |= entry_data[i];
+      if (following_pointer[i]) begin
+        following_data |= entry_data[i];
       end
     end
+  end
+
+  mlu_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= take_write ? write_data : following_data;
   end
 
   assign head_flit = head_data[LAND_WIDTH-1:0];

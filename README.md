@@ -53,7 +53,7 @@ The tools are those of the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys 
 
 ## RTL freeze
 
-The RTL is frozen at commit feb936a, which set `LANDING_DEPTH = 7` by the sizing rule (see the specification, Landing depth); the earlier freeze was df87be2 at D = 6. The bench covers 100% of lines at both levels and 100% (tile) and 99.1% (top) of branches at D = 7. Coverage is checked by `make ci` from commit 42e52a7 on. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at the commit that adds the ingress queue's head copy (see the specification, Queue head copy, and the design review, R12 and R13), made because the routed study of run 13 left the E2 path from the queue's read pointer to the egress register about 20 ps short even with no clock skew. The earlier freezes were feb936a, which set `LANDING_DEPTH = 7` by the sizing rule, and df87be2 at D = 6. With the head copy the bench covers 100% of lines at both levels and 100% (tile) and 99.1% (top) of branches, and catches 28 of 30 mutants at the tile and 29 of 30 at the top, with every control mutant caught at both. Coverage is checked by `make ci` from commit 42e52a7 on. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
