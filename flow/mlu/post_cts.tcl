@@ -245,11 +245,18 @@ utl::info FLW 917 [format "At the fast corner: spine %.1f ps, tile registers %.1
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
+# HOLD INTO THE TILES
+# The placement and global-route estimates read hold from the spine into the tile pins 25 to 41 ps better than
+# the extracted wires under the earlier tree (runs/14), mostly because they clocked the gated dispatch registers
+# late. The single tree over the gates (runs/13) narrows that error, so the flow repairs these paths 20 ps beyond
+# its margin. The later stages read it from the written SDC. Sign-off's own constraints do not carry it.
+set_clock_uncertainty -hold [expr {8 + 20}] [get_pins $::tile_clock_pins]
+
 # REPAIR
-# The ingress and reset inputs need many hold buffers against the 0.57 ns tree, more than the default fifth of the
-# instance count that repair may add.
+# The ingress and reset inputs need many hold buffers against the 0.57 ns tree, and the tile inputs their margin
+# above, far more than the default fifth of the instance count that repair may add.
 estimate_parasitics -placement
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
