@@ -142,8 +142,8 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # TIMING REPAIR
-# The top's paths read up to 100 ps worse on extracted wires than on the global route's estimate, so the top
-# repairs setup and hold here on the extracted values as well. Setup goes first, since hold buffers must not
+# Paths read worse on extracted wires than on the global route's estimate (up to 100 ps at the top), so setup
+# and hold are repaired here on the extracted values as well. Setup goes first, since hold buffers must not
 # take the setup slack that it leaves.
 if {$::env(ECO_REPAIR_TIMING)} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose

@@ -2,7 +2,9 @@
 # The flow's own routed database is kept aside, and the ECO always starts from that copy, so that it can run
 # again without stacking one round on another. The result replaces 5_route.odb, which the finish step reads.
 TILE_PRE_ECO = $(TILE_RESULTS)/5_route_pre_eco
-TILE_ECO = ECO_SDC=$(abspath constraints/mlu_tile.sdc) ECO_REPAIR_TIMING=0 RUN_SCRIPT=$(abspath flow/common/eco.tcl)
+# Timing is repaired here too, because the flow's last repair reads the global route's estimate, and sign-off
+# found one reset path into a bank clock gate 1.0 ps short on the extracted wires (run 18).
+TILE_ECO = ECO_SDC=$(abspath constraints/mlu_tile.sdc) ECO_REPAIR_TIMING=1 RUN_SCRIPT=$(abspath flow/common/eco.tcl)
 
 .PHONY: tile-eco
 tile-eco: $(TILE_RESULTS)/5_4_eco.odb
