@@ -10,44 +10,64 @@ These notes cover what the chip needs to connect, clock, reset, test and power t
 Outline and pins
 ----------------
 
-The block is a 530 × 177 um rectangle.
+The block is a 535.680 × 178.740 um rectangle, and each tile is 121.176 × 57.240 um.
 Tiles 0 to 3 form the north row, west to east, and tiles 4 to 7 the south row, mirrored.
+Tile T starts at x = 10.368 + 131.328 T (T - 4 in the south row), so the channels between tiles are 10.152 um.
 The ``tileT_*`` ports of each tile sit on the die edge directly over that tile's own pins, so each core's scratchpad connects to the stretch of edge in front of its tile.
+Budgets are counted from the mean clock arrival at the block's registers (see `Clocks`_).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 44 10 12 20
+   :widths: 10 40 8 10 20 12
 
    * - Edge
      - Ports
      - Pins
      - Layer
-     - Where
+     - Where (um)
+     - Budget
    * - north
      - ``tile0_*`` to ``tile3_*``
      - 3,032
-     - M5 (M3)
-     - x = 10 + 130T to 130 + 130T
+     - M5
+     - x = 11.2 to 524.7
+     - 400 ps
    * - south
      - ``tile4_*`` to ``tile7_*``
      - 3,032
-     - M5 (M3)
-     - x = 10 + 130(T - 4) to 130 + 130(T - 4)
+     - M5
+     - x = 11.2 to 524.7
+     - 400 ps
    * - west
-     - ``ingress_*``
+     - ``ingress_valid``, ``ingress_flit``, ``ingress_credit``
      - 338
-     - M4
-     - y = 65 to 112
+     - M4, M6
+     - y = 67.9 to 110.4
+     - 450 ps
    * - west
-     - ``reg_*``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``scan_*``, ``test_mode``
-     - 151
-     - M6
-     - y = 65 to 112
+     - ``reg_*``, ``reg_clk``, ``reg_rst_n``
+     - 73
+     - M4, M6
+     - y = 58.8 to 67.8
+     - 5.0 ns on ``reg_clk``
+   * - west
+     - ``clk``, ``rst_n``
+     - 2
+     - M6, M4
+     - y = 89.0 to 89.1
+     - none
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 76
+     - M4, M6
+     - y = 110.5 to 119.9
+     - 200 ps
    * - east
-     - ``egress_*``, split around the keep-out
+     - ``egress_valid``, ``egress_flit``, ``egress_credit``, split around the keep-out
      - 169 + 169
      - M4, M6
-     - y = 65 to 76.5 and 100.5 to 112
+     - y = 63.9 to 76.3 and 102.4 to 114.8
+     - 500 ps
 
 Each tile's ports are grouped by bank, 86 pins for each of the eight banks (valid, address, data, busy) and 70 for the descriptor port, in 18 slots of about 6.7 um with an M5 strap pair between neighbouring slots.
 Exact positions come from the block GDS and, for the tiles, from the tile LEF.
@@ -166,6 +186,9 @@ The block has 37 scan chains, shifted at 10 ns on every clock with ``scan_en`` a
    * - ``scan_in[36]``, ``scan_out[36]``
      - ``reg_clk``
      - the register port's chain
+
+Every tile chain holds 1,416 flops, the spine's four hold about 1,300 each and the ``reg_clk`` chain 139, so the tile chains set the load.
+A pattern load takes 1,416 shift cycles, 14.16 us at 100 MHz, and all 37 chains shift together.
 
 The scan flops have only an inverted output, so a chain may invert what it shifts.
 The order and inversion of each chain are listed in ``build/handoff/mlu_scan_chains.order`` (spine and register chains) and ``mlu_tile_scan_chains.order`` (the tile's four), which pattern generation must read.
