@@ -151,8 +151,9 @@ if {$::env(ECO_REPAIR_TIMING)} {
 }
 
 # PLACEMENT OF NEW CELLS
-# Every cell that was there before is locked where it stands, resized ones included, so legalization can only
-# move the new cells.
+# Every cell that was there before is locked where it stands, so legalization can only move the new cells and
+# the resized ones. A resized cell can be wider than before and overlap its neighbour (run 18 at the top), and
+# its nets are routed again in any case.
 set locked {}
 set added {}
 set resized {}
@@ -164,6 +165,7 @@ foreach inst [$block getInsts] {
   }
   if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend resized $name
+    continue
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -177,14 +179,19 @@ foreach inst $locked {
 check_placement -verbose
 
 set moved {}
+set shifted {}
 dict for {name place} $places {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
-    lappend moved $name
+    if {$name in $resized} {
+      lappend shifted $name
+    } else {
+      lappend moved $name
+    }
   }
 }
-puts "ECO: [llength $added] new cells, [llength $resized] resized, [llength $moved] placed cells moved"
+puts "ECO: [llength $added] new cells, [llength $resized] resized ([llength $shifted] of them shifted), [llength $moved] placed cells moved"
 if {[llength $moved]} {
   error "ECO: placed cells moved: [lrange $moved 0 9]"
 }
