@@ -135,6 +135,12 @@ foreach net [$block getNets] {
   dict set wires [$net getName] [wire_digest $net]
 }
 
+# CLOCK BALANCE
+# A level can level its clock branches on the extracted wires here, ahead of repair.
+if {[info exists ::env(ECO_BALANCE_TCL)]} {
+  source $::env(ECO_BALANCE_TCL)
+}
+
 # SLEW REPAIR
 # The fillers come out first, so that new cells go into free sites and no placed cell has to make room.
 remove_fillers

@@ -2,7 +2,9 @@
 # As for the tile: the flow's routed database is kept aside and every ECO round starts from that copy. The top
 # also repairs setup and hold on the extracted wires.
 TOP_PRE_ECO = $(TOP_RESULTS)/5_route_pre_eco
-TOP_ECO = ECO_SDC=$(abspath constraints/mlu.sdc) ECO_REPAIR_TIMING=1 RUN_SCRIPT=$(abspath flow/common/eco.tcl)
+# The tile branch's columns are levelled again on the extracted wires before repair.
+TOP_ECO = ECO_SDC=$(abspath constraints/mlu.sdc) ECO_REPAIR_TIMING=1 RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
+	ECO_BALANCE_TCL=$(abspath flow/mlu/eco_balance.tcl)
 
 .PHONY: top-eco
 top-eco: top-route
@@ -14,6 +16,6 @@ $(TOP_PRE_ECO).odb: $(TOP_RESULTS)/5_3_fillcell.odb
 $(TOP_PRE_ECO).spef: $(TOP_PRE_ECO).odb flow/common/eco.tcl
 	$(TOP_FLOW) run $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco_extract ECO_STEP=extract
 
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_PRE_ECO).spef flow/common/eco.tcl constraints/mlu.sdc
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_PRE_ECO).spef flow/common/eco.tcl flow/mlu/eco_balance.tcl constraints/mlu.sdc
 	$(TOP_FLOW) run $(TOP_ECO) RUN_LOG_NAME_STEM=5_4_eco ECO_STEP=repair
 	cp $@ $(TOP_RESULTS)/5_route.odb
