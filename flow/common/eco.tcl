@@ -137,8 +137,12 @@ foreach net [$block getNets] {
 
 # CLOCK BALANCE
 # A level can level its clock branches on the extracted wires here, ahead of repair.
+# The edits are made in the database, so the wire estimate is made again for the new nets (EST-0104 otherwise)
+# and the extracted values go back over it.
 if {[info exists ::env(ECO_BALANCE_TCL)]} {
   source $::env(ECO_BALANCE_TCL)
+  estimate_parasitics -placement
+  read_parasitics $pre_eco_spef
 }
 
 # SLEW REPAIR
