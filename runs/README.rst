@@ -206,6 +206,28 @@ Hold is at the worst of SS and FF.
      - 0
      - not recorded
      - `Top ECO on run 8 with the new stage <17_top_eco_trial.rst>`_
+   * - 18
+     - ``mlu_tile``
+     - 7c073d0, ECO 9e81eee
+     - sign-off (PASS)
+     - +8.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3,850
+     - `Clean build with the queue head copy <18_clean_build.rst>`_
+   * - 18
+     - ``mlu``
+     - 9e81eee, ECO f633bec
+     - sign-off (FAIL)
+     - -19.6
+     - -155.8
+     - -2.0
+     - 0
+     - 0
+     - 3,817
+     - `Clean build with the queue head copy <18_clean_build.rst>`_
 
-``top_layout.png`` (run 12) and ``tile_layout.png`` (run 11 after its ECO, run 16) are the flow's own routing pictures, reduced by ``make pictures``.
+``top_layout.png`` and ``tile_layout.png`` (both run 18) are the flow's own routing pictures, reduced by ``make pictures``.
 ``top_floorplan.png`` is the floorplan of run 3, drawn by ``make top-image``.
