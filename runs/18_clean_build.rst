@@ -57,7 +57,7 @@ The tree step had levelled them within 1 ps on the placement estimate.
 At the fast corner the east columns lead by 16 and 21 ps.
 The spine's mean arrival is 583.1 ps at SS, so the west tiles' registers sit 5.5 ps and the east tiles' 26 to 32 ps before it.
 ``flow/mlu/eco_balance.tcl`` now gives each column buffer one delay buffer for each 24 ps that it leads the latest column by.
-On a copy of this run it added one buffer in front of columns 2 and 3 and, by the ECO's own extraction, took setup to -10.9 ps and FF hold to -2.0 ps; that copy has not been through the finish step or sign-off.
+On a copy of this run it added one buffer in front of columns 2 and 3 and, by the ECO's own extraction, took setup to -10.9 ps and FF hold to -2.0 ps. The copy went through the finish step, and on its final SPEF (timed in our own session with sign-off's SDC, not by the sign-off command) the worst paths read -12.1 ps into tiles 3 and 7 and -7.5 ps into tiles 2 and 6 at SS, with the same -2.1 ps hold miss at FF. It has not been signed off.
 
 Results
 -------
@@ -89,6 +89,6 @@ The project's own checks on this run:
 Not run
 -------
 
-The levelled ECO copy was not finished or signed off.
+The levelled ECO copy was not signed off.
 ``signoff run --release`` was not run at the top, whose ordinary run fails.
 The 13 clock pins over the slew limit were not traced.

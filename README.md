@@ -59,7 +59,7 @@ The RTL is frozen at the commit that adds the ingress queue's head copy (see the
 
 The design is not signed off. Each item stands in `signoff/pending` where the command judges it:
 
-- Top setup at SS: -19.6 ps on 14 paths from the `desc_valid` and `desc_index` ports into tiles 2, 3, 6 and 7 (run 18). On the extracted wires the east columns of the tile clock branch reach their tile pins 21 and 26 ps before the west ones, which the tree step had levelled on the placement estimate, and the same paths into the west tiles meet by +5 ps. The top ECO now levels the columns on the extracted wires (`flow/mlu/eco_balance.tcl`); on a copy of run 18 it read -10.9 ps by its own extraction, and that copy has not been finished or signed off. The rest of the miss is the 5% derate over the top's 0.6 ns clock paths, which the tile's flow margin of 15 ps on its outer inputs does not cover.
+- Top setup at SS: -19.6 ps on 14 paths from the `desc_valid` and `desc_index` ports into tiles 2, 3, 6 and 7 (run 18). On the extracted wires the east columns of the tile clock branch reach their tile pins 21 and 26 ps before the west ones, which the tree step had levelled on the placement estimate, and the same paths into the west tiles meet by +5 ps. The top ECO now levels the columns on the extracted wires (`flow/mlu/eco_balance.tcl`); on a copy of run 18 it read -10.9 ps by its own extraction and -12.1 ps on the finished copy's SPEF in our own timing session, and that copy has not been signed off. The rest of the miss is the 5% derate over the top's 0.6 ns clock paths, which the tile's flow margin of 15 ps on its outer inputs does not cover.
 - Top hold at FF: -2.0 ps on one scan input (`column_flit[244]` from `head_data[305]`).
 - Top clock pin slew at TT: 81.8 ps on 13 `land_valid` register clock pins against the kit's 60 ps, not yet traced.
 - `make signoff` stops at the top's ECO on run 18: the ECO refused its own result because the port-to-tile misses moved by 3.5 ps with the registers' mean arrival, and the refused database was carried to the finish step and sign-off by hand.
