@@ -84,6 +84,7 @@ The project's own checks on this run:
 * ``make targets``: all pass (tile SLVT 20.5%, spine SLVT 4.0%, channels 10.152 um, 221,483 cells).
 * ``make shift-sim``: passes on all 37 chains (tile chains 1,416, spine chains 1,301 and 1,302, ``reg_clk`` chain 139).
 * ``make ir-maps``: passes, worst ``u_tile_4`` VSS at 2.27% of 3% at 1.25 times peak, spine 1.51%.
+* ``make handoff`` and ``make handoff-check``: every view of both levels read back. The bump check of ``handoff-check`` read a column that the bump table no longer has, and now requires each bump to cover M9 pins of its own net and none of the other.
 * ``make flat-timing``: fails, setup -30.7 ps at SS on 55 port-to-tile endpoints and hold -6.7 ps at FF on 3 endpoints (2 port to spine, 1 spine to spine). Every spine-to-tile land path meets at both corners, against -23.6 ps on 3,881 in run 12.
 
 Not run

@@ -142,10 +142,9 @@ if {$level eq "mlu"} {
           incr covered
         }
       }
-      set expected [expr {$net eq $bump(net) ? $bump(m9_straps_under_pad) : 0}]
-      if {$covered != $expected} {
+      if {$net eq $bump(net) ? $covered == 0 : $covered != 0} {
         close $channel
-        fail "$name: bump $bump(bump) ($bump(net)) covers $covered $net pins of mlu.lef, not $expected"
+        fail "$name: bump $bump(bump) ($bump(net)) covers $covered $net pins of mlu.lef"
       }
     }
     incr bumps
@@ -154,7 +153,7 @@ if {$level eq "mlu"} {
   if {!$bumps} {
     fail "$name lists no bump"
   }
-  pass "$name: $bumps bumps, each over the M9 supply pins of its own net in mlu.lef"
+  pass "$name: $bumps bumps, each over M9 supply pins of its own net and none of the other in mlu.lef"
 }
 
 # LIBERTY

@@ -72,3 +72,5 @@ The design is not signed off. Each item stands in `signoff/pending` where the co
 ## Release
 
 There is no release yet. `signoff run signoff/mlu_tile.toml --release` gave SIGNOFF PASS on the tile of run 18; the top fails its ordinary sign-off, so its release run was not made.
+
+`make handoff` and `make handoff-check` were run on run 18 and every view was read back (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, GDS and the bump table at both levels). These views come from a block that is not signed off.
