@@ -160,8 +160,9 @@ if {[info exists ::env(ECO_BALANCE_TCL)]} {
 # and hold are repaired here on the extracted values as well. Setup goes first, since hold buffers must not
 # take the setup slack that it leaves. The fillers come out first, so that new cells go into free sites and no
 # placed cell has to make room.
-# At the top, setup repair stopped with GRT-0703 at its first move on the path from ingress_flit[96] in five
-# rounds of run 19, whatever else was held, so the top repairs hold only (ECO_REPAIR_SETUP in flow/mlu/eco.mk).
+# At the top, setup repair stopped with GRT-0703 at its first move, a buffer removal, in five rounds of run 19.
+# Without buffer removal it ran through on the same database, so the top repairs setup that way
+# (ECO_SETUP_OPTIONS in flow/mlu/eco.mk).
 # Timing is repaired ahead of slew, with the nets on the ports and the cells on them held (hardened tiles aside),
 # and on the placement estimate under the extracted values, as in the round that ran through.
 remove_fillers
@@ -184,7 +185,9 @@ if {$::env(ECO_REPAIR_TIMING)} {
   set_dont_touch $port_nets
   set_dont_touch $port_cells
   if {$::env(ECO_REPAIR_SETUP)} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+    set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+    set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : {}}]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_options
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
   unset_dont_touch $port_nets

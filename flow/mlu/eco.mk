@@ -4,7 +4,10 @@
 TOP_PRE_ECO = $(TOP_RESULTS)/5_route_pre_eco
 # The tile branch's columns are levelled again on the extracted wires before repair. Hold is repaired to 15 ps,
 # because in run 18 the new buffers' wires read 7 ps worse once routed than on the estimate that repair used.
-TOP_ECO = ECO_SDC=$(abspath constraints/mlu.sdc) ECO_REPAIR_TIMING=1 ECO_REPAIR_SETUP=0 ECO_HOLD_MARGIN=15 RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
+# Setup is repaired to 10 ps, because in run 19 the ingress paths read 3.3 ps worse once the balance hook's new
+# spine clock buffers were routed.
+TOP_ECO = ECO_SDC=$(abspath constraints/mlu.sdc) ECO_REPAIR_TIMING=1 ECO_REPAIR_SETUP=1 ECO_SETUP_MARGIN=10 \
+	ECO_SETUP_OPTIONS=-skip_buffer_removal ECO_HOLD_MARGIN=15 RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
 	ECO_BALANCE_TCL=$(abspath flow/mlu/eco_balance.tcl)
 
 .PHONY: top-eco

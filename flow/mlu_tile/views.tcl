@@ -32,7 +32,19 @@ if {$routed} {
 }
 
 # VIEWS
-write_timing_model -library_name mlu_tile_$::env(TILE_CORNER) $::env(TILE_VIEWS)/mlu_tile_$::env(TILE_CORNER).lib
+set view $::env(TILE_VIEWS)/mlu_tile_$::env(TILE_CORNER).lib
+write_timing_model -library_name mlu_tile_$::env(TILE_CORNER) $view
+
+# The views' setup and hold are scalars taken at a sharp input edge, and the top delivered up to 700 ps of slew
+# to the far tiles' scan and land_valid pins, where flat timing read 12 ps worse than the top (run 19). Every
+# signal input therefore gets a transition limit of 150 ps, so that the top repairs such nets.
+set stream [open $view]
+set text [read $stream]
+close $stream
+regsub -all {(pin\("(?!VDD"|VSS")[^"]*"\) \{\n(\s+)direction : input;)} $text "\\1\n\\2max_transition : 150;" text
+set stream [open $view w]
+puts -nonewline $stream $text
+close $stream
 
 # MEAN ARRIVAL
 # The top balances its tile branch to the registers' mean arrival behind the clock pin, so it goes beside the view.
