@@ -44,6 +44,70 @@ if {$insertion eq ""} {
 set target [expr {[mean_clock_arrival clk slow] - $insertion}]
 puts [format "ECO: tile clock pins due at %.1f ps (spine registers less %.1f ps inside the tile)" $target $insertion]
 
+# UNGATED GROUPS
+# The tree builder levels the ungated groups against the gated branches with delay buffers ahead of each group's
+# root, and on the extracted wires of run 19 one group came out 50 ps after the spine's mean, which put its port
+# register (ingress_loaded) 50.8 ps off the mean against a limit of 50. A group more than 15 ps late loses the
+# delay buffers nearest its root, one at a time, while each buffer's own delay is less than the group's lateness
+# plus 15 ps, so that the group never ends more than 15 ps early. A buffer is taken out only where it drives
+# nothing else. Arrivals are read before any edit here, since the spine's chain moves every group alike.
+proc clock_pin_time {name} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+proc group_sinks {root} {
+  set sinks {}
+  set nets [list [[$root findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [[$inst getMaster] getType] eq "CORE"} {
+        # The tree builder's dummy loads (clkload*) drive nothing.
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+set spine_mean_before [mean_clock_arrival clk slow]
+set ungated_plan {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_ungated_root_\d+$} [$inst getName]]} continue
+  set times {}
+  foreach sink [group_sinks $inst] {
+    lappend times [clock_pin_time $sink]
+  }
+  if {[llength $times] == 0} continue
+  set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $spine_mean_before}]
+  set removed {}
+  set left $late
+  set input [[$inst findITerm A] getNet]
+  while {$left > 15.0} {
+    set driver NULL
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match delaybuf_* [$driver getName]] || [llength [$input getITerms]] != 2} break
+    set delay [expr {[clock_pin_time "[$driver getName]/Y"] - [clock_pin_time "[$driver getName]/A"]}]
+    if {$delay > $left + 15.0} break
+    lappend removed [list $driver $delay]
+    set left [expr {$left - $delay}]
+    set input [[$driver findITerm A] getNet]
+  }
+  dict set ungated_plan [$inst getName] [list $late $left $removed]
+}
+
 set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 
 proc delay_ahead_of {driver master name count} {
@@ -88,4 +152,22 @@ dict for {name arrival} $columns {
   set count [expr {max(0, round(($target - $arrival) / $delay_step))}]
   puts [format "ECO: %s at %.1f ps, %.1f ps early, %d delay buffers" $name $arrival [expr {$target - $arrival}] $count]
   delay_ahead_of [$block findInst $name] $master ${name}_delay $count
+}
+
+# The planned buffers come out nearest the root first, and the root then takes the removed buffer's input.
+dict for {name plan} $ungated_plan {
+  lassign $plan late left removed
+  set root [$block findInst $name]
+  foreach entry $removed {
+    set driver [lindex $entry 0]
+    set input [[$driver findITerm A] getNet]
+    set output [[$driver findITerm Y] getNet]
+    [$root findITerm A] disconnect
+    [$driver findITerm A] disconnect
+    [$root findITerm A] connect $input
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output
+  }
+  puts [format "ECO: %s's registers %+.1f ps from the spine's mean, %d delay buffers removed, %+.1f ps after" \
+    $name $late [llength $removed] $left]
 }
