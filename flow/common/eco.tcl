@@ -195,6 +195,11 @@ if {$::env(ECO_REPAIR_TIMING)} {
 }
 
 # SLEW REPAIR
+# The timing repair's incremental routes leave the resizer on global-route parasitics, and at the tile
+# repair_design then stopped with RSZ-0074 on a net whose held wire the global route did not fully read (run 20).
+# The placement estimate and the extracted values are therefore set again first, as for the timing repair.
+estimate_parasitics -placement
+read_parasitics $pre_eco_spef
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # PLACEMENT OF NEW CELLS
