@@ -412,6 +412,8 @@ With 15 ps these inputs missed setup by 19.6 ps at the top and by 30.7 ps flat (
 In the same way the top's flow repairs hold on its own core-clock inputs (ingress, ``egress_credit`` and the scan inputs) 20 ps beyond their budget, because flat timing put the common mean 20 ps before the spine's at FF in run 18 and those inputs then missed hold by up to 6.7 ps.
 Sign-off keeps the budgets at both levels.
 The inputs from the spine also carry a minimum input delay of 25 ps, the fast-corner clock-to-output of the spine's scan flops, which took 542 hold buffers out of each tile (run 2).
+The tile's timing views give each input's setup and hold as one figure taken at a sharp edge, so every signal input of the views carries a transition limit of 150 ps, which the top's flow repairs to and sign-off checks.
+Without it the top delivered up to 700 ps of slew to the far tiles' scan and ``land_valid`` pins, and flat timing read those paths 80 to 102 ps worse than the top did (run 19).
 
 ============================================  ================  ===============
 Tile port                                     Outside the tile  Inside the tile
