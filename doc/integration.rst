@@ -150,6 +150,7 @@ Clocks
 ``clk`` (1.0 GHz) and ``reg_clk`` (100 MHz) enter on the west edge and are asynchronous to each other.
 The block builds its own tree from the ``clk`` pin to its registers.
 Each tile's tree has an insertion delay of about 150 to 250 ps, and the block's tree drives each tile clock pin earlier by that amount, so every register in the block sees the same mean arrival.
+In run 20 the spine's registers see the edge at the ``clk`` pin 589.5 ps later at SS, 457.5 ps at TT and 381.4 ps at FF on average, and the tiles' registers arrive within 14 ps of that.
 Every port budget is measured from that mean arrival, so the chip's tree should deliver the router's and the banks' clocks at the same time as the block's registers, using the latency that the hand-off SPEF and netlist give.
 No path between ``clk`` and ``reg_clk`` needs timing from outside the block.
 
@@ -290,6 +291,7 @@ The block abstract is written for the chip's router:
 
 The tile abstract is the one the top was built with.
 It obstructs M1 to M6 over the whole tile, and its supply pins are its M6 straps.
+Every signal input of the tile's timing models carries a transition limit of 150 ps, because their setup and hold figures are taken at a sharp edge.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -334,5 +336,23 @@ These sessions read the kit's sequential libraries without the ICG condition tha
 ``make handoff-ports`` times the routed block and the model (in a one-instance netlist) under the same mode constraints at SS and FF, once with the 5% derates and once without, and writes ``mlu_ports.txt``.
 Both count every port delay from the clock port, because the model has no register to refer to.
 The report lists by port group the slack differences beyond 5 ps.
+On run 20 the largest differences in functional mode at SS were these (model slack less block slack, so a positive figure means the model is optimistic):
+
+=======================================  ==================  =====================
+Port group                               With 5% derates     Without derates
+=======================================  ==================  =====================
+``ingress_flit``, setup                  +42.9 to +52.8 ps   within 5 ps
+``egress_credit``, ``ingress_valid``     +36.4 to +50.8 ps   +6.4 to +7.5 ps
+``scan_in``, setup                       +13.1 to +47.3 ps   +6.1 to +15.2 ps
+``ingress_flit``, hold                   +39.7 to +48.0 ps   within 5 ps
+``tileT_*`` inputs, setup                +11.9 to +13.3 ps   within 5 ps
+``egress_flit``, hold                    +18.0 to +22.9 ps   +19.0 to +24.1 ps
+``scan_out``, setup                      +5.9 to +19.2 ps    +5.6 to +18.3 ps
+``rst_n``, ``reg_rst_n``                 -185.8, -363.7 ps   -187.0, -364.4 ps
+=======================================  ==================  =====================
+
+Most of the difference is the derate, which the model leaves out, so a chip-level analysis with the model should derate the block's arcs by 5% or keep about 55 ps of margin at the ports at SS.
+The remaining output hold difference comes from the model's single arc, which is the latest path.
+The reset figures are the one-period bound, which the model reads as a setup arc, so the model is pessimistic there.
 
 The folder ``check/`` under ``build/handoff/`` holds the logs and working files of these targets and is not part of the hand-off.

@@ -135,11 +135,11 @@ Sizes
 
 The planned totals are about 5,520 flops per tile, 3,980 ``clk`` flops and 160 ``reg_clk`` flops in the spine, so about 48,300 in the block.
 The planned cell counts were 26,000 per tile and 15,000 for the spine, 223,000 in all.
-At D = 7 the placed counts are 24,396 per tile and 26,315 at the top (run 18), 221,483 in all, 0.7% under the estimate.
-The top's count grew from 20,686 in run 12 with the head copy (336 flops and its multiplexer) and with hold repair into the tile pins 20 ps beyond the flow's margin, which took about 9,750 hold buffers.
+At D = 7 the placed counts are 24,403 per tile and 28,183 at the top (run 20), 223,407 in all, 0.2% over the estimate.
+The top's count grew from 20,686 in run 12 with the head copy (336 flops and its multiplexer) and with hold repair, which took 10,249 hold buffers in run 20 (8,853 after the tree, 269 after global route and 1,127 in the ECO).
 We take these as the planned sizes from now on.
 The estimates were made before the first synthesis, and we have not broken the differences down by unit.
-The top's count holds the spine's logic (13,270 cells at synthesis in run 18, with the one-hot shadow map of about 530 flops kept for E1 timing) and everything that placement, the clock tree and repair add at the top: the tile clock branch, the scan enable buffers, and buffers on the 272-bit dispatch wires and the ports.
+The top's count holds the spine's logic (13,262 cells at synthesis in run 20, with the one-hot shadow map of about 530 flops kept for E1 timing) and everything that placement, the clock tree and repair add at the top: the tile clock branch, the scan enable buffers, and buffers on the 272-bit dispatch wires and the ports.
 
 Landing depth
 ~~~~~~~~~~~~~
