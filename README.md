@@ -6,27 +6,27 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile (`mlu_tile`
 
 ![Routed block](runs/top_layout.png)
 
-*Routed `mlu`, run 19 of [runs/](runs/README.rst): the eight tiles in two rows as hardened blocks (outer edges north and south), the spine between them, the keep-out at the east edge.*
+*Routed `mlu`, run 20 of [runs/](runs/README.rst): the eight tiles in two rows as hardened blocks (outer edges north and south), the spine between them, the keep-out at the east edge.*
 
 ## Targets and results
 
-The design is **not signed off**: the tile passes its sign-off, the top does not. Figures come from run 19 ([runs/19_margins_and_clock_columns.rst](runs/19_margins_and_clock_columns.rst)), a build from an empty `build/` with the tile at commit e340183 and the top at 05262dc with its ECO at be21aa4, and from `signoff run` unless the row names one of the project's own scripts.
+The design is **not signed off**. The tile passes its sign-off, and the top passes every check except one, the port-buffer item, which is a fault of the command (see Open items), so its verdict is SIGNOFF OPEN. Figures come from run 20 ([runs/20_top_setup_repair.rst](runs/20_top_setup_repair.rst)), a build of both levels from an empty `build/` at commit 40ceb7b, and from `signoff run` unless the row names one of the project's own scripts.
 
-| Target (requirements) | Measured (run 19) | Source |
+| Target (requirements) | Measured (run 20) | Source |
 | --- | --- | --- |
-| Core clock 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps | tile +9.0 ps; top -4.6 ps on 3 endpoints, all ingress inputs into the ingress register and its clock gate | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | tile +5.4 ps; top +11.3 ps at FF, +34.2 ps at SS | sign-off |
-| Both modes (functional, scan shift) | shift setup +4.40 ns at the top, +9.0 ns in the tile; hold as in functional mode | sign-off |
+| Core clock 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps | tile +4.7 ps; top +9.3 ps | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | tile +5.4 ps; top +6.7 ps at FF, +26.3 ps at SS | sign-off |
+| Both modes (functional, scan shift) | shift setup +4.38 ns at the top, +9.0 ns in the tile; hold as in functional mode | sign-off |
 | Sustained rate depth/6 flits per cycle, up to one | 1000 flits per 1000 cycles at D = 7 | bench `test=workload` |
 | Ingress to scratchpad write port at most 10 cycles | 7 cycles | bench `test=workload` |
 | Landing depth 4 to 7, planned 6 | 7, set by the sizing rule from the counts at D = 6 | commit feb936a |
 | SLVT at most 35% in each tile and in the spine | tile 20.6%, spine 3.8% | `make targets` |
 | Tile utilization 56% | 57.4% (die 121.176 x 57.240 um, 6,936 um2, goal at most 7,150) | sign-off, `make targets` |
 | Block about 3:1, channels between tiles at most 12 um | 535.680 x 178.740 um (3.00:1, 95,748 um2, goal at most 98,500), channels 10.152 um | sign-off, `make targets` |
-| Static IR drop 3% per rail at 1.25 times peak | worst tile instance 2.28% (`u_tile_4`, VSS), spine 1.60%; at the workload's power the top alone drops 1.41% and the tile alone 0.41% ([picture](runs/ir_vss.png), run 18) | sign-off, `make ir-maps` |
-| Scan chain within 2% of flops over chains; register-clock flops on their own chain | every tile: four chains of 1,416 against 1,416 (0%); spine four chains of 1,301 to 1,302, `reg_clk` chain on its own; the shift simulation passes through all 37 chains | `make shift-sim` |
-| About 223,000 cells | 222,392 placed (8 x 24,403 tile cells + 27,168 top-level cells) | `make targets` |
-| Timing closed in both modes at both corners, flat across the block | tile closed (SIGNOFF PASS, also with `--release`); top not met (first row, and port skew 50.8 ps on one register against 50); flat -11.9 ps setup at SS on 4 endpoints, hold met at both corners | sign-off, `make flat-timing` |
+| Static IR drop 3% per rail at 1.25 times peak | worst tile instance 2.28% (`u_tile_4`, VSS), spine 1.71%; at the workload's power the top alone drops 1.41% and the tile alone 0.41% ([picture](runs/ir_vss.png)) | sign-off, `make ir-maps` |
+| Scan chain within 2% of flops over chains; register-clock flops on their own chain | every tile: four chains of 1,416 against 1,416 (0%); spine four chains of 1,301 to 1,302, `reg_clk` chain of 139 on its own; the shift simulation passes through all 37 chains | `make shift-sim` |
+| About 223,000 cells | 223,407 placed (8 x 24,403 tile cells + 28,183 top-level cells) | `make targets` |
+| Timing closed in both modes at both corners, flat across the block | tile SIGNOFF PASS, also with `--release`; top timing, clocks and port skew (33.2 ps, limit 50) pass; flat +8.1 ps setup at SS, +4.7 ps hold at FF, both modes | sign-off, `make flat-timing` |
 
 ## Building
 
@@ -59,18 +59,17 @@ The RTL is frozen at the commit that adds the ingress queue's head copy (see the
 
 The design is not signed off. Each item stands in `signoff/pending` where the command judges it:
 
-- Top setup at SS: -4.6 ps on 3 endpoints, `ingress_flit[96]` and `ingress_flit[67]` into the ingress register and `ingress_valid` into its clock gate (run 19). The flow now repairs hold on these inputs 20 ps beyond their budget, for flat timing, which lengthens them. The top's ECO repairs hold only, because its setup repair stopped with GRT-0703 at its first move on this path in five rounds with different fixes, and we did not find the net on which the incremental global route fails.
-- Top port skew at SS: 50.8 ps on one ingress register against 50 ps, after the ECO put two delay buffers into the spine's clock chain to meet the tile clock columns.
-- The routed tile clock branch does not follow the tree step's estimate: its columns came out up to 26 ps early in run 18 and up to 52 ps late in run 19, mostly on one 135 um net. The top ECO levels them again on the extracted wires (`flow/mlu/eco_balance.tcl`), in steps of one buffer that moved a column by 11 to 19 ps.
-- `make signoff` stops at the top's ECO on run 19: the ECO refused its own result because setup fell from +3.7 to -5.0 ps on the ingress paths, and the refused database was carried to the finish step and sign-off by hand.
-- The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin; it stands with a 'tool:' reason, was tried again on runs 8, 12, 18 and 19 with the same result, and the tile's own electrical check stands in for it.
-- The top's record in runs/signoff.csv holds run 8's figures and is not written again while the top fails.
-- Flat timing (`make flat-timing`, run 19) fails on 4 setup paths at SS: `scan_in[13]` into a tile 3 scan input (-11.9 ps) and `land_valid[7]` into three clock gates of tile 7 (up to -6.0 ps). Hold meets at both corners.
+- The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin: the tile's own port buffers sit inside its layout, where the check does not look. It stands with a 'tool:' reason, was tried again on runs 8, 12, 18, 19 and 20 with the same result, and the tile's own electrical check, which passes its port buffers, stands in for it. It is the only item open at the top, and it also fails the top's release run.
+- Run 20 was built from an empty `build/` with the targets of `make signoff` in order, but not in one unbroken `make signoff`: the tile's ECO stopped once with RSZ-0074, the ECO script was fixed (40ceb7b) and the tile went on from its ECO. No file that the tile reads before its ECO changed, and the top was built at 40ceb7b from synthesis on, through its ECO, without help.
+- The routed tile clock branch does not follow the tree step's estimate: its columns came out up to 52 ps late in run 19 and up to 21 ps early in run 20. The top ECO levels them again on the extracted wires (`flow/mlu/eco_balance.tcl`), in steps of one buffer that moves a column by 11 to 19 ps. The ungated register groups drift in the same way (up to 57 ps late in run 20), and the same hook takes delay buffers out ahead of them.
 - Mutants: at the tile, `same_bank[3]` of the address generator and the reset term of a landing entry's clock gate survive (both reasoned in [runs/02_tile_signoff.rst](runs/02_tile_signoff.rst)); at the top, one descriptor's cursor reset, which the same reset already clears through the descriptor.
-- The block's Liberty model reads the ports up to 44 ps optimistic at SS against the routed block, because the writer leaves out the OCV derates (see the integration notes, Hand-off views).
+- The block's Liberty model reads the ports up to 52.8 ps optimistic at SS against the routed block, mostly because the writer leaves out the OCV derates (see the integration notes, Read-back and port comparison).
 
 ## Release
 
-There is no release yet. `signoff run signoff/mlu_tile.toml --release` gave SIGNOFF PASS on the tile of run 19; the top fails its ordinary sign-off, so its release run was not made.
+There is no signed-off release. Release 1.0 rests on run 20, built at commit 40ceb7b, and its figures are recorded in runs/signoff.csv by the commit that adds run 20's record.
+`signoff run signoff/mlu_tile.toml --release` gave SIGNOFF PASS on the tile of run 20.
+`signoff run signoff/mlu.toml --release` on the top gave SIGNOFF FAIL: the port-buffer 'tool:' item fails under the release bars, as every open item does, and `record` failed because that run was made in a checkout whose runs/signoff.csv still held run 8's figures (the ordinary run with `--record` just before it wrote run 20's). The release run was not made again against the recorded file.
 
-`make handoff` and `make handoff-check` were last run on run 18 and every view was read back (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, GDS and the bump table at both levels); they were not run again on run 19. These views come from a block that is not signed off.
+`make handoff`, `make handoff-check`, `make handoff-check-bad` and `make handoff-ports` ran on run 20 and passed; every view was read back (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, GDS and the bump table at both levels). These views come from a block that is not signed off.
+
