@@ -150,7 +150,7 @@ Clocks
 ``clk`` (1.0 GHz) and ``reg_clk`` (100 MHz) enter on the west edge and are asynchronous to each other.
 The block builds its own tree from the ``clk`` pin to its registers.
 Each tile's tree has an insertion delay of about 150 to 250 ps, and the block's tree drives each tile clock pin earlier by that amount, so every register in the block sees the same mean arrival.
-In run 20 the spine's registers see the edge at the ``clk`` pin 589.5 ps later at SS, 457.5 ps at TT and 381.4 ps at FF on average, and the tiles' registers arrive within 14 ps of that.
+In run 21 the spine's registers see the edge at the ``clk`` pin 589.5 ps later at SS, 457.5 ps at TT and 381.4 ps at FF on average, and the tiles' registers arrive within 14 ps of that.
 Every port budget is measured from that mean arrival, so the chip's tree should deliver the router's and the banks' clocks at the same time as the block's registers, using the latency that the hand-off SPEF and netlist give.
 No path between ``clk`` and ``reg_clk`` needs timing from outside the block.
 
@@ -336,7 +336,7 @@ These sessions read the kit's sequential libraries without the ICG condition tha
 ``make handoff-ports`` times the routed block and the model (in a one-instance netlist) under the same mode constraints at SS and FF, once with the 5% derates and once without, and writes ``mlu_ports.txt``.
 Both count every port delay from the clock port, because the model has no register to refer to.
 The report lists by port group the slack differences beyond 5 ps.
-On run 20 the largest differences in functional mode at SS were these (model slack less block slack, so a positive figure means the model is optimistic):
+On run 21 the largest differences in functional mode at SS were these (model slack less block slack, so a positive figure means the model is optimistic):
 
 =======================================  ==================  =====================
 Port group                               With 5% derates     Without derates

@@ -272,6 +272,28 @@ Hold is at the worst of SS and FF.
      - 0
      - 4,008
      - `Setup repair in the top ECO, tile pin transition and ungated groups <20_top_setup_repair.rst>`_
+   * - 21
+     - ``mlu_tile``
+     - 569ad1e
+     - sign-off (PASS)
+     - +4.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,850
+     - `One unbroken make signoff <21_clean_signoff.rst>`_
+   * - 21
+     - ``mlu``
+     - 569ad1e
+     - sign-off (OPEN)
+     - +9.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 4,008
+     - `One unbroken make signoff <21_clean_signoff.rst>`_
 
-``top_layout.png`` and ``tile_layout.png`` (both run 20) are the flow's own routing pictures, reduced by ``make pictures``.
+``top_layout.png`` and ``tile_layout.png`` (both run 21) are the flow's own routing pictures, reduced by ``make pictures``.
 ``top_floorplan.png`` is the floorplan of run 3, drawn by ``make top-image``.

@@ -6,13 +6,13 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile (`mlu_tile`
 
 ![Routed block](runs/top_layout.png)
 
-*Routed `mlu`, run 20 of [runs/](runs/README.rst): the eight tiles in two rows as hardened blocks (outer edges north and south), the spine between them, the keep-out at the east edge.*
+*Routed `mlu`, run 21 of [runs/](runs/README.rst): the eight tiles in two rows as hardened blocks (outer edges north and south), the spine between them, the keep-out at the east edge.*
 
 ## Targets and results
 
-The design is **not signed off**. The tile passes its sign-off, and the top passes every check except one, the port-buffer item, which is a fault of the command (see Open items), so its verdict is SIGNOFF OPEN. Figures come from run 20 ([runs/20_top_setup_repair.rst](runs/20_top_setup_repair.rst)), a build of both levels from an empty `build/` at commit 40ceb7b, and from `signoff run` unless the row names one of the project's own scripts.
+The design is **not signed off**. The tile passes its sign-off, and the top passes every check except one, the port-buffer item, which is a fault of the command (see Open items), so its verdict is SIGNOFF OPEN. Figures come from run 21 ([runs/21_clean_signoff.rst](runs/21_clean_signoff.rst)), one unbroken `make -k signoff` of both levels from an empty `build/` at commit 569ad1e, and from `signoff run` unless the row names one of the project's own scripts.
 
-| Target (requirements) | Measured (run 20) | Source |
+| Target (requirements) | Measured (run 21) | Source |
 | --- | --- | --- |
 | Core clock 1.0 GHz, setup at SS 0.63 V 100 C with 5% OCV and 30 ps | tile +4.7 ps; top +9.3 ps | sign-off |
 | Hold at SS and FF, 8 ps uncertainty | tile +5.4 ps; top +6.7 ps at FF, +26.3 ps at SS | sign-off |
@@ -59,17 +59,17 @@ The RTL is frozen at the commit that adds the ingress queue's head copy (see the
 
 The design is not signed off. Each item stands in `signoff/pending` where the command judges it:
 
-- The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin: the tile's own port buffers sit inside its layout, where the check does not look. It stands with a 'tool:' reason, was tried again on runs 8, 12, 18, 19 and 20 with the same result, and the tile's own electrical check, which passes its port buffers, stands in for it. It is the only item open at the top, and it also fails the top's release run.
-- Run 20 was built from an empty `build/` with the targets of `make signoff` in order, but not in one unbroken `make signoff`: the tile's ECO stopped once with RSZ-0074, the ECO script was fixed (40ceb7b) and the tile went on from its ECO. No file that the tile reads before its ECO changed, and the top was built at 40ceb7b from synthesis on, through its ECO, without help.
-- The routed tile clock branch does not follow the tree step's estimate: its columns came out up to 52 ps late in run 19 and up to 21 ps early in run 20. The top ECO levels them again on the extracted wires (`flow/mlu/eco_balance.tcl`), in steps of one buffer that moves a column by 11 to 19 ps. The ungated register groups drift in the same way (up to 57 ps late in run 20), and the same hook takes delay buffers out ahead of them.
+- The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin: the tile's own port buffers sit inside its layout, where the check does not look. It stands with a 'tool:' reason, was tried again on runs 8, 12, 18, 19, 20 and 21 with the same result (6,064 ports), and the tile's own electrical check, which passes its port buffers, stands in for it. It is the only item open at the top, and it also fails the top's release run.
+- The routed tile clock branch does not follow the tree step's estimate: its columns came out up to 52 ps late in run 19 and up to 21 ps early in runs 20 and 21. The top ECO levels them again on the extracted wires (`flow/mlu/eco_balance.tcl`), in steps of one buffer that moves a column by 11 to 19 ps. The ungated register groups drift in the same way (up to 57 ps late in runs 20 and 21), and the same hook takes delay buffers out ahead of them.
 - Mutants: at the tile, `same_bank[3]` of the address generator and the reset term of a landing entry's clock gate survive (both reasoned in [runs/02_tile_signoff.rst](runs/02_tile_signoff.rst)); at the top, one descriptor's cursor reset, which the same reset already clears through the descriptor.
 - The block's Liberty model reads the ports up to 52.8 ps optimistic at SS against the routed block, mostly because the writer leaves out the OCV derates (see the integration notes, Read-back and port comparison).
 
 ## Release
 
-There is no signed-off release. Release 1.0 rests on run 20, built at commit 40ceb7b, and its figures are recorded in runs/signoff.csv by the commit that adds run 20's record.
-`signoff run signoff/mlu_tile.toml --release` gave SIGNOFF PASS on the tile of run 20.
-`signoff run signoff/mlu.toml --release` on the top gave SIGNOFF FAIL: the port-buffer 'tool:' item fails under the release bars, as every open item does, and `record` failed because that run was made in a checkout whose runs/signoff.csv still held run 8's figures (the ordinary run with `--record` just before it wrote run 20's). The release run was not made again against the recorded file.
+Release 1.0 is the commit that adds run 21's record, and it is not signed off.
+It rests on run 21, one unbroken `make -k signoff` from an empty `build/` at commit 569ad1e, which differs from the release commit only in documents, the run record and the wording of the pending row.
+`signoff run signoff/mlu_tile.toml --release` gave SIGNOFF PASS on the tile of run 21.
+`signoff run signoff/mlu.toml --release` on the top of run 21 gave `SIGNOFF FAIL mlu (not signed off): 29 passed; failed: electrical`. The one failure is the port-buffer 'tool:' item, which fails under the release bars as every open item does; `record` passed against runs/signoff.csv.
+The bench ran on the synthesized and final netlists of both levels in sign-off (`gatesim`). The four-state run reads the RTL only and was not run on the netlists.
 
-`make handoff`, `make handoff-check`, `make handoff-check-bad` and `make handoff-ports` ran on run 20 and passed; every view was read back (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, GDS and the bump table at both levels). These views come from a block that is not signed off.
-
+`make handoff`, `make handoff-check`, `make handoff-check-bad` and `make handoff-ports` ran on run 21 and passed (62 read-back checks, and both damaged copies refused); every view was read back (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, GDS and the bump table at both levels). These views come from a block that is not signed off.
