@@ -7,6 +7,10 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
+# Targets here run one at a time even under -j, because the project's own checks read what the sign-off runs
+# wrote without naming them as prerequisites. The tools run with the thread counts that the fragments pin.
+.NOTPARALLEL:
+
 .PHONY: help ci bench bench-tile bench-top early early-tile early-top check-floorplan check-floorplan-fails \
         signoff signoff-tile signoff-top own-checks handoff clean
 
@@ -28,6 +32,9 @@ include scripts/flat.mk
 include scripts/grid.mk
 include scripts/handoff.mk
 include scripts/correlation.mk
+
+# The top's synthesis step already reads the tile's LEF and Liberty views.
+top-synth: tile-abstract
 
 # FUNCTION
 bench: bench-tile bench-top
