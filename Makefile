@@ -83,7 +83,7 @@ signoff-top: signoff-tile top-final
 	$(SIGNOFF) run signoff/mlu.toml -j 8 --out $(BUILD)/signoff/mlu
 
 # The project's own checks read what the two sign-off runs wrote. Run with -k to see every one of them.
-signoff: signoff-tile signoff-top targets shift-sim flat-timing ir-maps
+signoff: signoff-tile signoff-top targets shift-sim flat-timing ir-maps four-state-netlists
 
 # PICTURES
 # The flow's own routing picture of each level, reduced for runs/.

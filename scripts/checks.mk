@@ -1,6 +1,7 @@
 CHECKS = $(BUILD)/checks
 
-.PHONY: shift-sim shift-sim-tile shift-sim-top shift-sim-bad four-state four-state-bad
+.PHONY: shift-sim shift-sim-tile shift-sim-top shift-sim-bad four-state four-state-bad four-state-netlists
+.PHONY: four-state-netlists-bad
 
 # SCAN SHIFT SIMULATION
 # Each chain of the final netlists is shifted and compared with the flow's record of it. The top links the
@@ -67,3 +68,32 @@ four-state-bad: $(FOUR_STATE_MODELS)/asap7_icg.v
 	! $(call four_state_run,$(addprefix $(FOUR_STATE_BAD)/,$(FOUR_STATE_RTL)),$(FOUR_STATE_BAD))
 	grep -q "^FAIL  four-state: first unknown output ingress_credit = x at " $(FOUR_STATE_BAD)/run.log
 	@echo "the four-state run flagged the counter without reset, as it must"
+
+# FOUR-STATE RUN ON THE NETLISTS
+# The same bench on the synthesized and the final netlists of both levels. Cells are modelled from their
+# Liberty functions, as in the shift simulation, so every flop starts unknown here too.
+FOUR_STATE_NETLISTS = $(CHECKS)/four_state_netlists
+FOUR_STATE_CELLS = $(FOUR_STATE_MODELS)/asap7_cells.v
+TOP_SYNTH_NETLIST ?= build/mlu/results/1_2_yosys.v
+TILE_SYNTH_NETLIST ?= build/mlu_tile/results/1_2_yosys.v
+
+four-state-netlists: $(FOUR_STATE_MODELS)/asap7_icg.v
+	$(call four_state_run,$(TOP_SYNTH_NETLIST) $(TILE_SYNTH_NETLIST) $(FOUR_STATE_CELLS),$(FOUR_STATE_NETLISTS)/synthesized) \
+		|| { tail -n 20 $(FOUR_STATE_NETLISTS)/synthesized/build.log $(FOUR_STATE_NETLISTS)/synthesized/run.log; exit 1; }
+	grep -q "^PASS  four-state:" $(FOUR_STATE_NETLISTS)/synthesized/run.log
+	sed 's/^/synthesized: /' $(FOUR_STATE_NETLISTS)/synthesized/run.log
+	$(call four_state_run,$(TOP_NETLIST) $(TILE_NETLIST) $(FOUR_STATE_CELLS),$(FOUR_STATE_NETLISTS)/final) \
+		|| { tail -n 20 $(FOUR_STATE_NETLISTS)/final/build.log $(FOUR_STATE_NETLISTS)/final/run.log; exit 1; }
+	grep -q "^PASS  four-state:" $(FOUR_STATE_NETLISTS)/final/run.log
+	sed 's/^/final: /' $(FOUR_STATE_NETLISTS)/final/run.log
+
+# The run must flag a final netlist in which the buffer that drives ingress_credit reads an undriven net.
+FOUR_STATE_NETLISTS_BAD = $(CHECKS)/four_state_netlists_bad
+
+four-state-netlists-bad: $(FOUR_STATE_MODELS)/asap7_icg.v
+	rm -rf $(FOUR_STATE_NETLISTS_BAD)
+	mkdir -p $(FOUR_STATE_NETLISTS_BAD)
+	$(PYTHON) tests/cases/mlu_netlist_credit_open.py $(TOP_NETLIST) $(FOUR_STATE_NETLISTS_BAD)/mlu.v
+	! $(call four_state_run,$(FOUR_STATE_NETLISTS_BAD)/mlu.v $(TILE_NETLIST) $(FOUR_STATE_CELLS),$(FOUR_STATE_NETLISTS_BAD))
+	grep -q "^FAIL  four-state: first unknown output ingress_credit = x at " $(FOUR_STATE_NETLISTS_BAD)/run.log
+	@echo "the four-state run flagged the open credit driver, as it must"
