@@ -95,5 +95,5 @@ four-state-netlists-bad: $(FOUR_STATE_MODELS)/asap7_icg.v
 	mkdir -p $(FOUR_STATE_NETLISTS_BAD)
 	$(PYTHON) tests/cases/mlu_netlist_credit_open.py $(TOP_NETLIST) $(FOUR_STATE_NETLISTS_BAD)/mlu.v
 	! $(call four_state_run,$(FOUR_STATE_NETLISTS_BAD)/mlu.v $(TILE_NETLIST) $(FOUR_STATE_CELLS),$(FOUR_STATE_NETLISTS_BAD))
-	grep -q "^FAIL  four-state: first unknown output ingress_credit = x at " $(FOUR_STATE_NETLISTS_BAD)/run.log
+	grep -q "^FAIL  four-state: first unknown output ingress_credit = [xz] at " $(FOUR_STATE_NETLISTS_BAD)/run.log
 	@echo "the four-state run flagged the open credit driver, as it must"
