@@ -442,7 +442,7 @@ Item                                                               ps
 =================================================================  =====
 period less setup uncertainty                                      970
 5% late derate on about 900 ps of path                             -45
-clock to output of the head copy (DFFHQNx1 at SS, light load)     -90
+clock to output of the head copy (DFFHQNx1 at SS, light load)      -90
 setup of the clock gate enable (ICGx1 at SS)                       -60
 left for the wire and its repeaters                                775
 allotted to the 290 um wire                                        350
@@ -513,14 +513,15 @@ The top's goals hold the rate to at least 99% of 1000 × min(D, 6)/6 flits per 1
 
 Besides the sign-off command, ``make signoff`` runs our own checks on what the two sign-off runs wrote:
 
-=====================  ==========================================================================================
-Target                 What it checks
-=====================  ==========================================================================================
-``targets``            SLVT share of each tile and of the spine, tile utilization, channel widths, placed cells
-``shift-sim``          shifts random bits through every chain of the final netlists and compares each with the flow's chain record, then chain balance
-``flat-timing``        both levels' netlists and SPEFs in one ``sta`` session per mode and corner, setup at SS and hold at SS and FF
-``ir-maps``            the top's drop at each tile instance plus the tile's own, and the spine's, per rail at 1.25 times the workload's power, against 3%
-``four-state``         the RTL in Icarus with every flop unknown at start, no unknown control output from edge R+24 (also in CI)
-=====================  ==========================================================================================
+========================  ==========================================================================================
+Target                    What it checks
+========================  ==========================================================================================
+``targets``               SLVT share of each tile and of the spine, tile utilization, channel widths, placed cells
+``shift-sim``             shifts random bits through every chain of the final netlists and compares each with the flow's chain record, then chain balance
+``flat-timing``           both levels' netlists and SPEFs in one ``sta`` session per mode and corner, setup at SS and hold at SS and FF
+``ir-maps``               the top's drop at each tile instance plus the tile's own, and the spine's, per rail at 1.25 times the workload's power, against 3%
+``four-state``            the RTL in Icarus with every flop unknown at start, no unknown control output from edge R+24 (also in CI)
+``four-state-netlists``   the same run on the synthesized and the final netlists of both levels, with cell models from Liberty
+========================  ==========================================================================================
 
 Each has a ``-bad`` target that must fail on a bad input from ``tests/cases/``.

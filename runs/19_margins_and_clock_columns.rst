@@ -1,5 +1,5 @@
 Tile input margin, ungated clock groups and the top ECO
-======================================================
+=======================================================
 
 Both levels built from an empty ``build/`` in a second checkout.
 ``make signoff`` ran at commit e340183 through the tile's sign-off and the top's detailed route (the top's flow files and ``constraints/mlu.sdc`` were taken to 05262dc before the top's synthesis started).

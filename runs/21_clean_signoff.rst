@@ -88,6 +88,24 @@ The ingress share follows from the input budget, which counts from the spine's m
 Not run
 -------
 
-The four-state run reads the RTL only and was not run on the netlists.
+The four-state run read the RTL only, and ``make signoff`` did not yet run it on the netlists.
 The cause of the tile branch's and the ungated groups' drift between the tree step's estimate and the extracted wires is still not found; the ECO hook corrects both after routing, with the same moves as in run 20.
-The Makefile gives the top's floorplan no prerequisite on the tile's views, so ``make signoff`` is run without ``-j``.
+The Makefile gave the top's floorplan no prerequisite on the tile's views, so ``make signoff`` was run without ``-j``.
+
+Afterwards
+----------
+
+Two changes followed, neither of which touches what the flow or the sign-off command reads:
+
+* The Makefile runs its targets one at a time, also under ``-j``, and the top's synthesis now waits for the tile's views (b53a55a).
+* ``make four-state-netlists`` runs the four-state bench on the synthesized and final netlists of both levels, with cell models written from Liberty. On run 21's databases it passed on both netlists in 2.6 minutes, with the same lines as the RTL run:
+
+  .. code-block:: text
+
+     final: flit offered to tile 0 banks 00001111 at 246.50 ns, after edge R+238
+     final: credits granted 8
+     final: PASS  four-state: no unknown control output in 672 cycles of clk from edge R+24
+
+  ``make four-state-netlists-bad`` gives the final top netlist an undriven input on the buffer that drives ``ingress_credit``, and the run flagged it (``ingress_credit = z at 33.00 ns``).
+
+``signoff run signoff/mlu.toml --only electrical`` was run once more on run 21's top with signoff 1.6d, and the port-buffer item failed in the same way (6064 ports).

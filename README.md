@@ -37,7 +37,7 @@ The tools are those of the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys 
 | `make ci` | The test command: lock, design, bench, coverage and mutants at both levels, the reference model's tests, the four-state run, the tile through global placement with its guard, the floorplan and scan checks, and early sign-off of both levels. `.ci/run` installs what it needs and runs it. |
 | `make model` | The Murphi models of the credit and slot protocol (outside CI). |
 | `make tile-final`, `make top-final` | Each level through the flow and its routed ECO (`tile-eco`, `top-eco`) to GDS. |
-| `make -k signoff` | Both levels from a clean checkout to GDS, the sign-off command at both levels, then the project's own checks: `targets`, `shift-sim`, `flat-timing` and `ir-maps`. |
+| `make -k signoff` | Both levels from a clean checkout to GDS, the sign-off command at both levels, then the project's own checks: `targets`, `shift-sim`, `flat-timing`, `ir-maps` and `four-state-netlists`. |
 | `make handoff` | The hand-off views under `build/handoff/`. |
 
 `build/` holds every generated file and is never committed.
@@ -70,6 +70,7 @@ Release 1.0 is the commit that adds run 21's record, and it is not signed off.
 It rests on run 21, one unbroken `make -k signoff` from an empty `build/` at commit 569ad1e, which differs from the release commit only in documents, the run record and the wording of the pending row.
 `signoff run signoff/mlu_tile.toml --release` gave SIGNOFF PASS on the tile of run 21.
 `signoff run signoff/mlu.toml --release` on the top of run 21 gave `SIGNOFF FAIL mlu (not signed off): 29 passed; failed: electrical`. The one failure is the port-buffer 'tool:' item, which fails under the release bars as every open item does; `record` passed against runs/signoff.csv.
-The bench ran on the synthesized and final netlists of both levels in sign-off (`gatesim`). The four-state run reads the RTL only and was not run on the netlists.
+The bench ran on the synthesized and final netlists of both levels in sign-off (`gatesim`).
+Run 21's make did not yet hold the four-state run on the netlists. `make four-state-netlists`, added afterwards, was then run on run 21's synthesized and final netlists of both levels and passed, with no unknown control output in 672 cycles and the same outputs as the RTL run; `make four-state-netlists-bad` flagged its damaged copy.
 
 `make handoff`, `make handoff-check`, `make handoff-check-bad` and `make handoff-ports` ran on run 21 and passed (62 read-back checks, and both damaged copies refused); every view was read back (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, GDS and the bump table at both levels). These views come from a block that is not signed off.
