@@ -109,3 +109,14 @@ Two changes followed, neither of which touches what the flow or the sign-off com
   ``make four-state-netlists-bad`` gives the final top netlist an undriven input on the buffer that drives ``ingress_credit``, and the run flagged it (``ingress_credit = z at 33.00 ns``).
 
 ``signoff run signoff/mlu.toml --only electrical`` was run once more on run 21's top with signoff 1.6d, and the port-buffer item failed in the same way (6064 ports).
+
+``make -k signoff TILE_CORES=8 TOP_CORES=8`` was then run again at 5a5c49b in the same checkout, with run 21's databases in ``build/``, from 10:59 to 12:59 UTC, exit status 0.
+Every flow stage was up to date, so the make ran the sign-off command at both levels and the project's own checks, and the top's release run and the hand-off targets ran beside it as before:
+
+.. code-block:: text
+
+   SIGNOFF PASS mlu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (also --release)
+   SIGNOFF OPEN mlu (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL mlu (not signed off): 29 passed; failed: electrical; ...   (--release)
+
+Every figure equals run 21's: top setup +9.3 ps and hold +6.7 ps at FF, flat timing +8.1 ps setup at SS and +4.7 ps hold at FF, IR maps, targets and all 37 chains pass, ``four-state-netlists`` passes on both netlists, and the hand-off read-back gives 62 passes with both damaged copies refused.

@@ -66,11 +66,13 @@ The design is not signed off. Each item stands in `signoff/pending` where the co
 
 ## Release
 
-Release 1.0 is the commit that adds run 21's record, and it is not signed off.
-It rests on run 21, one unbroken `make -k signoff` from an empty `build/` at commit 569ad1e, which differs from the release commit only in documents, the run record and the wording of the pending row.
-`signoff run signoff/mlu_tile.toml --release` gave SIGNOFF PASS on the tile of run 21.
-`signoff run signoff/mlu.toml --release` on the top of run 21 gave `SIGNOFF FAIL mlu (not signed off): 29 passed; failed: electrical`. The one failure is the port-buffer 'tool:' item, which fails under the release bars as every open item does; `record` passed against runs/signoff.csv.
-The bench ran on the synthesized and final netlists of both levels in sign-off (`gatesim`).
-Run 21's make did not yet hold the four-state run on the netlists. `make four-state-netlists`, added afterwards, was then run on run 21's synthesized and final netlists of both levels and passed, with no unknown control output in 672 cycles and the same outputs as the RTL run; `make four-state-netlists-bad` flagged its damaged copy.
+Release 1.0 is the commit that last changed this section, and it is not signed off.
+It rests on run 21, one unbroken `make -k signoff` from an empty `build/` at commit 569ad1e.
+Since 569ad1e only documents, the run record, the Makefile's order of targets and the four-state run on the netlists have changed; nothing that the flow or the sign-off command reads.
+`make -k signoff` was then run again at 5a5c49b on run 21's databases, with every flow stage up to date, and gave the same verdicts and figures as run 21, now with `four-state-netlists` among the checks (see the run record, Afterwards).
+
+`signoff run signoff/mlu_tile.toml --release` gave SIGNOFF PASS on the tile of run 21, in both runs.
+`signoff run signoff/mlu.toml --release` on the top of run 21 gave `SIGNOFF FAIL mlu (not signed off): 29 passed; failed: electrical`, in both runs. The one failure is the port-buffer 'tool:' item, which fails under the release bars as every open item does; `record` passed against runs/signoff.csv.
+The bench ran on the synthesized and final netlists of both levels in sign-off (`gatesim`), and the four-state run passed on the same netlists (`make four-state-netlists`, no unknown control output in 672 cycles, the same lines as the RTL run).
 
 `make handoff`, `make handoff-check`, `make handoff-check-bad` and `make handoff-ports` ran on run 21 and passed (62 read-back checks, and both damaged copies refused); every view was read back (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, GDS and the bump table at both levels). These views come from a block that is not signed off.
