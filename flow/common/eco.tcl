@@ -189,7 +189,15 @@ if {$::env(ECO_REPAIR_TIMING)} {
     set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : {}}]
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose {*}$setup_options
   }
+  set hold_cells {}
+  if {[info exists ::env(ECO_HOLD_CELLS)] && $::env(ECO_HOLD_CELLS) ne ""} {
+    set hold_cells [get_lib_cells $::env(ECO_HOLD_CELLS)]
+    unset_dont_use $hold_cells
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+  if {[llength $hold_cells]} {
+    set_dont_use $hold_cells
+  }
   unset_dont_touch $port_nets
   unset_dont_touch $port_cells
 }

@@ -10,7 +10,7 @@ proc repeat {pin from to name} {
   for {set stage $count} {$stage > 0} {incr stage -1} {
     set share [expr {double($stage) / ($count + 1)}]
     set where [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
-    set pin "[[add_buffer [list $pin] $::env(CTS_BUF_LIST) ${name}_$stage $where] getName]/A"
+    set pin "[[add_buffer [list $pin] $::env(TOP_TILE_CLOCK_CELL) ${name}_$stage $where] getName]/A"
   }
   return $pin
 }
@@ -45,7 +45,7 @@ while 1 {
   set index 0
   foreach node $nodes {
     lassign $node pins x y
-    set inst [add_buffer $pins $::env(CTS_BUF_LIST) tile_clock_${level}_$index [list $x $y]]
+    set inst [add_buffer $pins $::env(TOP_TILE_CLOCK_CELL) tile_clock_${level}_$index [list $x $y]]
     lappend parents [list "[$inst getName]/A" $x $y]
     incr index
   }
@@ -74,8 +74,16 @@ if {[info exists branch_location]} {
   set port_location $branch_location
 }
 lassign [lindex $parents 0] top x y
-set root [add_buffer [list [repeat $top $port_location [list $x $y] tile_clock_repeat_root]] $::env(CTS_BUF_LIST) \
-  tile_clock_root $port_location]
+if {!$::env(TOP_TILE_CLOCK_ROOT)} {
+  # The tap's net drives the branch's top buffer itself, which saves a stage; the branch still adds one input
+  # load to the tree builder's net.
+  set root_pin [repeat $top $port_location [list $x $y] tile_clock_repeat_root]
+  set split [string last / $root_pin]
+  set root [$block findInst [string range $root_pin 0 [expr {$split - 1}]]]
+} else {
+  set root [add_buffer [list [repeat $top $port_location [list $x $y] tile_clock_repeat_root]] $::env(TOP_TILE_CLOCK_CELL) \
+    tile_clock_root $port_location]
+}
 [$root findITerm A] connect $branch_net
 
 # BALANCE
@@ -88,7 +96,7 @@ set error [expr {$tiles + $tile_insertion - $spine}]
 utl::info FLW 912 [format "Before balancing: spine %.1f ps, tile pins %.1f ps, tile insertion %.1f ps, tiles late by %.1f ps." \
   $spine $tiles $tile_insertion $error]
 if {$error < 0} {
-  set delayed [list tile_clock_root/A]
+  set delayed [list "[$root getName]/A"]
   set side tile
 } else {
   set delayed $spine_root_pins

@@ -67,11 +67,19 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 # The tile branch and the spine's tree are brought level by buffers in series at the earlier one's root.
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export TILE_CLOCK_SPAN = 150
+# The tile branch's buffers, and whether it has a root buffer of its own (1) or hangs its top buffer on the net that
+# it taps (0).
+export TOP_TILE_CLOCK_CELL ?= $(CTS_BUF_LIST)
+export TOP_TILE_CLOCK_ROOT ?= 1
 # split is release 1.0's clock plan; columns takes the tile pins off the spine's trunk (spec, Clocks).
 export TOP_CLOCK_PLAN ?= split
 # Hold margins of the tree step's repair, in ps, on the core-clock inputs and on the tile clock pins.
 export TOP_INPUT_HOLD_MARGIN ?= 20
 export TOP_TILE_HOLD_MARGIN ?= 20
+# Library cells that the tree step's hold repair may use beyond DONT_USE_CELLS (the platform bars the HB delay
+# cells with every *xp* cell); empty for none.
+export TOP_HOLD_CELLS ?=
+export ECO_HOLD_CELLS ?= $(TOP_HOLD_CELLS)
 # Port budgets follow the built tree, so timing is repaired in POST_CTS_TCL after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/mlu/post_cts.tcl

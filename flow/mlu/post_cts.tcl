@@ -115,7 +115,17 @@ set_clock_uncertainty -hold [expr {8 + $::env(TOP_TILE_HOLD_MARGIN)}] [get_pins 
 # The ingress and reset inputs need many hold buffers against the 0.57 ns tree, and the tile inputs their margin
 # above, far more than the default fifth of the instance count that repair may add.
 estimate_parasitics -placement
-repair_timing_helper -max_buffer_percent 60
+if {$::env(TOP_HOLD_CELLS) eq ""} {
+  repair_timing_helper -max_buffer_percent 60
+} else {
+  # A delay cell gives two to three times a small buffer's delay for its area, so hold takes fewer cells. The cells
+  # are freed for the hold repair alone, after setup, so that no other repair buffers a net with them.
+  repair_timing_helper -setup -max_buffer_percent 60
+  set hold_cells [get_lib_cells $::env(TOP_HOLD_CELLS)]
+  unset_dont_use $hold_cells
+  repair_timing_helper -hold -max_buffer_percent 60
+  set_dont_use $hold_cells
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
