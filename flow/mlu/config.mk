@@ -79,6 +79,11 @@ export TOP_TILE_HOLD_MARGIN ?= 20
 # Library cells that the tree step's hold repair may use beyond DONT_USE_CELLS (the platform bars the HB delay
 # cells with every *xp* cell); empty for none.
 export TOP_HOLD_CELLS ?=
+# 1 levels the tile columns again on the global route (flow/mlu/grt_balance.tcl).
+export TOP_GRT_BALANCE ?= 0
+ifeq ($(TOP_GRT_BALANCE),1)
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/mlu/grt_balance.tcl
+endif
 export ECO_HOLD_CELLS ?= $(TOP_HOLD_CELLS)
 # Port budgets follow the built tree, so timing is repaired in POST_CTS_TCL after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
