@@ -68,13 +68,45 @@ def loads(inst):
     return "+".join(sorted(found)) or "none"
 
 
+def per_bit(block, prefix):
+    # Hold buffers from each bit of a bus of input ports to the cells past its buffers, the most on any path.
+    counts = {}
+    for bterm in block.getBTerms():
+        if not re.fullmatch(re.escape(prefix) + r"\[\d+\]", bterm.getName()) or bterm.getNet() is None:
+            continue
+        most = 0
+        stack = [(bterm.getNet(), 0)]
+        while stack:
+            net, count = stack.pop()
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                load = iterm.getInst()
+                if re.match(r"(BUF|HB)", load.getMaster().getName()):
+                    stack.append((data_output(load).getNet(), count + is_hold(load)))
+                else:
+                    most = max(most, count)
+        counts[bterm.getName()] = most
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description="hold buffers of a database by source and load")
     parser.add_argument("database")
+    parser.add_argument("--port", help="also count them for each bit of this input bus")
     args = parser.parse_args()
     tech = Tech()
     design = Design(tech)
     design.readDb(args.database)
+    if args.port:
+        bits = per_bit(design.getBlock(), args.port)
+        if not bits:
+            raise SystemExit(f"no input port bits named {args.port}[N]")
+        spread = collections.Counter(bits.values())
+        print(f"{args.port}: {len(bits)} bits, at most {max(bits.values())} hold buffers a bit, "
+              f"{sum(bits.values()) / len(bits):.2f} on average")
+        for count, number in sorted(spread.items()):
+            print(f"{number:8d} bits with {count}")
     counts = collections.Counter()
     for inst in design.getBlock().getInsts():
         if is_hold(inst):

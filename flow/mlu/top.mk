@@ -90,4 +90,4 @@ top-check:
 # Hold buffers of a database by what drives them and what they feed.
 HOLD_DB ?= $(TOP_RESULTS)/4_cts.odb
 top-hold-classes:
-	$(TOP_PYTHON) scripts/hold_classes.py $(HOLD_DB)
+	$(TOP_PYTHON) scripts/hold_classes.py $(HOLD_DB) --port ingress_flit
