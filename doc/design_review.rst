@@ -112,8 +112,8 @@ No tool was run in the review, so its figures are estimates, and the run that se
    * - C1
      - The spine must still match the tile registers at the tile pins' arrival plus 245 ps, so removing the root delay buffers shortens the insertion only by what the new tile branch gains over run 21's 334 ps. With the pins at about 220 ps the insertion is about 465 ps, not 400.
      - high
-     - The plan quotes the insertion as the pins' arrival plus the tile's insertion, measured after the tree step.
-     - run 24 (tree step, tap form)
+     - The plan quotes the insertion as the pins' arrival plus the tile's insertion, measured after the tree step. A branch of BUFx16f with no root buffer put the pins at 298 ps and the spine at 543 ps in the tree step (run 25).
+     - runs 24 and 25
    * - C2
      - No node of the spine's tree has 245 ps plus the branch below it (quarter nodes about 175 ps, half nodes 235 ps, root output 305 ps), so the plan's rule for the tap selects nothing.
      - medium
@@ -132,13 +132,13 @@ No tool was run in the review, so its figures are estimates, and the run that se
    * - C5
      - The tiles' lead is levelled at SS only. Each point of scaling mismatch between the two sides costs about 3.8 ps at FF under B.
      - medium
-     - Level at SS and accept the tree only if the tile and spine register means lie within 10 ps at FF.
-     - run 24 reports both corners
+     - Level at SS and accept the tree only if the tile and spine register means lie within 10 ps at FF. Run 25's tree step read the tiles 8.6 ps late at FF, and its global-route levelling (case e) 9.2 to 11.8 ps late on that estimate.
+     - runs 24 and 25 report both corners; the routed FF level is not yet read
    * - C6
      - The plan changes only the derate term of the hold requirement, which cannot take 10,249 hold buffers under 5,000. On ``ingress_flit`` 8.6 buffers a bit is more delay than the 42.8 ps of derate and uncertainty at FF, so another term drives it.
      - medium
-     - The hold requirement of ``ingress_flit`` is to be traced to its parts, and the flow's two 20 ps hold margins taken out where the estimate is made true.
-     - not yet covered
+     - Traced at FF in run 25: the reference register near the mean is clocked at 320.2 ps (early) and the ingress register at 377.0 ps (late), behind a trunk net with 102 ps of slew, so skew and derates make most of it. The chains by clock gate, the HB delay cells and the two margins at zero took the top to 2,202 hold buffers in all, 2.25 a bit on ``ingress_flit`` (at most 3).
+     - run 25 (routed, before sign-off's own hold)
    * - C7
      - The tile signs its outer ports off against its own 245 ps tree (about 24.5 ps of derate at SS), while the top charges the whole insertion (46.5 to 58 ps).
      - medium
@@ -147,8 +147,8 @@ No tool was run in the review, so its figures are estimates, and the run that se
    * - C8
      - After routing, the ECO can level only below the tap, so a tile branch that routes 50 ps late raises the insertion to about 515 ps.
      - medium
-     - The tap is found by query after each tree build, and the estimate is made to follow the routed clock (run 24, clock estimate).
-     - not yet covered
+     - The tap is found by query after each tree build, and the estimate is made to follow the routed clock (run 24, clock estimate). In run 25 the routed columns came out 10.9 to 27.8 ps early, and the ECO's buffers moved them by 6 to 22 ps and moved column 0 by -12 ps with none, so that they ended -22.9 to +4.4 ps from level. The ECO's levelling needs a second measurement after its edits.
+     - run 25 (open)
    * - C9
      - Shift mode is unchanged only while the tap sits above every clock gate and ungated root.
      - low
@@ -157,5 +157,5 @@ No tool was run in the review, so its figures are estimates, and the run that se
    * - C10
      - The insertion is set by the tile pins' arrival plus the tile's tree, so a tile tree of 175 ps is what reaches about 400 ps.
      - low
-     - The shorter tile tree is to start beside the top's change.
-     - not yet covered
+     - The shorter tile tree is to start beside the top's change. At the tile's tree step, BUFx12f and the gates as ICGx2_ASAP7_75t_L took 36.6 ps off at SS and 17.5 ps at FF (run 25); the tile has not been rebuilt with them.
+     - run 25 (tree step only)

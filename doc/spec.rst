@@ -297,32 +297,48 @@ In run 21 the spine's registers see about 580 ps of insertion at SS, of which 18
 The tile pins are clocked at about 334 ps and the tile's own tree adds 245 ps.
 A path between two registers pays the 5% derates on the part of both clock paths that it does not share, about 0.05 × (launch + capture) of unshared insertion, and a port path pays them on the whole tree, because its budget counts from a register's clock with no shared part.
 
-=====================================  ==========================  ===========================
-Path class                             Shared clock path, run 21   Derate cost at SS, run 21
-=====================================  ==========================  ===========================
-spine to tile, tile to spine           the clock port only         about 58 ps
-spine to spine                         down to the tree's halves   about 18 to 25 ps
-port to register, register to port     none                        about 58 ps
-=====================================  ==========================  ===========================
+The plan keeps the tile branch but hangs it on the spine's tree, so that a path between a tile and the spine shares the clock down to the tap.
 
-The plan gives the tile pins and the spine one trunk, so that a path between a tile and the spine parts from its partner's clock below the clock port.
-
-* The delay buffers at the spine's root go, because they only level the spine against a branch that no longer exists.
-  That takes the insertion from about 580 ps to about 400 ps plus whatever levelling the spine then needs, and the port paths' cost falls in proportion.
-* Each column's two tile pins hang on the spine's tree at the node nearest the column whose remaining delay to the spine's registers is at least the tile's 245 ps plus the wire to the pins.
-  Delay buffers on the spine's branches after that node, or ahead of the tile pins, level the two sides column by column.
-* A shorter tile tree would cut the unshared part on both sides, but it needs the tile built again, so it is the second step.
+* The branch taps ``clknet_0_clk``, where the tree builder's tree first splits, about 135 ps after the port at SS (``TOP_CLOCK_PLAN = tap``).
+  The port's repeaters and the tree's root buffer are then common to every path between a tile and the spine.
+* The branch is the balanced tree of release 1.0 built from BUFx16f (``TOP_TILE_CLOCK_CELL``), whose delay at SS into the branch's 25 to 50 fF is 8 to 10 ps less than a BUFx12's, and its top buffer hangs on the tap's net with no root buffer of its own (``TOP_TILE_CLOCK_ROOT = 0``).
+  The branch from the tap takes about 162 ps against 213 ps for release 1.0's branch.
+* The levelled insertion is the tile pins' arrival plus the tile's 245 ps, whichever side is shortened (design review, C1).
+  The spine's tree from the tap takes about 283 ps, so the spine still gets delay buffers below the tap, which all its registers share.
+* The tree step levels at SS on the placement estimate, and the global route levels the columns again on its own estimate (``TOP_GRT_BALANCE = 1``), because the placement estimate read the tile pins 18 ps later against the spine than the global route did in run 25, and the global route's estimate read run 21's routed level within 4 ps.
+* The tile's shorter tree is the next step, since each 10 ps taken out of it takes 10 ps off the insertion.
 * The clock gates, the RTL and every budget stay as they are.
 
-The clock plan alone cannot bring the hold buffers under 5,000 (design review, C6).
-In run 21's tree step 4,824 of the 8,853 hold buffers end on a flop's scan input, mostly between the queue entries, because the chains are stitched by location across flops of seven separately gated entries.
-The plan therefore also stitches each chain one clock gate's flops at a time along the same walk (``TOP_SCAN_ORDER = clock``), which left 248 such buffers in run 24 with the chains' lengths unchanged.
+=====================================  ======================  ===============  ======================
+Path class                             Shared clock path       Cost SS, run 21  Cost SS, run 25 (tree)
+=====================================  ======================  ===============  ======================
+spine to tile, tile to spine           down to the tap         about 58 ps      about 41 ps
+spine to spine                         down to the tree's      about 18 to      as in run 21, since
+                                       halves                  25 ps            the tree below the
+                                                                                delay buffers is the
+                                                                                builder's as before
+port to register, register to port     none                    about 58 ps      about 54 ps
+=====================================  ======================  ===============  ======================
+
+The figures for run 25 take the tree step's 543 ps of insertion and the tap at 135 ps, so a path between a tile and the spine pays 0.05 × 2 × (543 − 135) ps.
+At FF they are about 0.6 times as large.
+
+The clock plan alone cannot bring the hold buffers under 5,000 (design review, C6), so the plan also changes what the hold repair works on.
+
+* In run 21's tree step 4,824 of the 8,853 hold buffers end on a flop's scan input, mostly between the queue entries, because the chains are stitched by location across flops of seven separately gated entries.
+  The chains are therefore stitched one clock gate's flops at a time along the same walk (``TOP_SCAN_ORDER = clock``), which left 248 such buffers in run 24 with the chains' lengths unchanged.
+* The tree step's hold repair may use the kit's HB delay cells, which the platform bars with every ``*xp*`` cell (``TOP_HOLD_CELLS``, and ``ECO_HOLD_CELLS`` for the routed ECO).
+  HB4xp67 gives 35 to 42 ps at FF for the area of a BUFx4, about 2.5 times a BUFx2's delay, so each ``ingress_flit`` bit needs about two cells where it needed 8.6 buffers.
+  They are freed for the hold repair alone, after setup, so that no other repair buffers a net with them.
+* The hold margin of 20 ps on the tile clock pins (``TOP_TILE_HOLD_MARGIN``) is set to zero, since the routed ECO repairs hold on the extracted wires.
+  The input margin (``TOP_INPUT_HOLD_MARGIN``) stands in for flat timing, which counts the input budgets from the mean over every register.
+  With it at zero, run 25's tiles ended early, that mean lay 5.9 ps before the spine's at FF, and flat timing missed hold by 1.2 ps on one ``ingress_flit`` input, so the margin stays until the columns end level.
+
+In run 25 the routed tile columns came out 17 ps apart, which neither estimate showed, and the ECO's levelling in 24 ps steps left them 27 ps apart, so the plan is not yet closed.
 
 A first attempt (run 23) put the spine's gates behind one root buffer for each column and let the tree builder make the trunk over the four roots.
 The builder levelled the columns against the deepest one, column 0 with the ingress queue, and the spine's registers came out at 770 to 854 ps at SS before any levelling, so the attempt was stopped at the tree step.
-The plan above taps the builder's own tree instead of giving it new roots.
-That form (``TOP_CLOCK_PLAN = tap``, run 24) roots release 1.0's tile branch where the spine's tree first splits, 131.6 ps from the port at SS by the placement estimate, but the branch from there is as slow as from the port, so the insertion stayed at 587 ps, as the review's finding C1 predicted.
-A faster branch, the tile pins levelled on the global-route estimate, and a shorter tile tree are the next steps.
+Tapping the builder's own tree with release 1.0's branch (run 24) kept the insertion at 587 ps, because the branch from the tap was as slow as from the port.
 
 Reset
 -----

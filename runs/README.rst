@@ -327,6 +327,17 @@ Hold is at the worst of SS and FF.
      - not run
      - not run
      - `Clock tap, hold buffers and the clock estimate <24_clock_tap.rst>`_
+   * - 25
+     - ``mlu``
+     - fb81d29
+     - sign-off (FAIL), case d
+     - -10.7
+     - -86.8
+     - +1.4
+     - 0
+     - 0
+     - 3,450
+     - `Faster tile branch, delay cells and the global-route level <25_tap_branch_delay_cells.rst>`_
 
 ``top_layout.png`` and ``tile_layout.png`` (both run 21) are the flow's own routing pictures, reduced by ``make pictures``.
 ``top_floorplan.png`` is the floorplan of run 3, drawn by ``make top-image``.

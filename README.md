@@ -82,4 +82,4 @@ The bench ran on the synthesized and final netlists of both levels in sign-off (
 
 Release 1.0 was the commit before these changes (bb124e4), with the tile's raw views and a block model up to 52.8 ps optimistic.
 
-The work of release 1.1 has started behind make variables whose defaults rebuild release 1.0.1: `TOP_CLOCK_PLAN` (`split`), `TOP_SCAN_ORDER` (`geometry`) and the two hold margins (`TOP_INPUT_HOLD_MARGIN`, `TOP_TILE_HOLD_MARGIN`, 20 ps each). The plan was reviewed before it was built (design review, C1 to C10), the clock estimate was compared with the routed clock, and four cases were judged at the tree step (runs 23 and 24). The chain order by clock gate took the tree step's hold buffers from 8,853 to 3,867, because 4,824 of them had ended on scan inputs between separately gated queue entries; the two clock forms tried so far did not shorten the insertion (587 ps against 580). None of this has been routed or signed off, and release 1.0.1 stays the released design.
+The work of release 1.1 goes on behind make variables whose defaults rebuild release 1.0.1 (run 21's `4_cts.odb` came out byte for byte again at 477da32): `TOP_CLOCK_PLAN` (`split`), `TOP_SCAN_ORDER` (`geometry`), the two hold margins (`TOP_INPUT_HOLD_MARGIN`, `TOP_TILE_HOLD_MARGIN`, 20 ps each), the tile branch's cell and root (`TOP_TILE_CLOCK_CELL`, `TOP_TILE_CLOCK_ROOT`), the delay cells freed for hold repair (`TOP_HOLD_CELLS`, empty) and the tile columns levelled again on the global route (`TOP_GRT_BALANCE`, 0). The plan is in the specification (Clock plan for release 1.1) and was reviewed before it was built (design review, C1 to C10). Run 25 ([runs/25_tap_branch_delay_cells.rst](runs/25_tap_branch_delay_cells.rst)) routed and signed off one case of it (tap form, BUFx16f branch, chains by clock gate, HB delay cells, margins at zero) on run 21's tile: 2,202 hold buffers in all against 10,674 in run 21's database, at most 3 on an `ingress_flit` bit, an insertion of about 557 ps at SS against 580, and no detailed-routing violation after 11 passes. Block power at the workload fell from 106.75 to 104.83 mW, the top level's share from 18.64 to 16.71 mW. Its sign-off (SIGNOFF FAIL) has the same two open items as run 22, with the tile descriptor inputs now missing by 10.7 ps, because the ECO's levelling left the tile columns 23 ps early to 4 ps late, and its record item fails because the committed record is run 21's. Flat timing misses hold at FF by 1.2 ps on one `ingress_flit` input without the input hold margin. None of this is released, and release 1.0.1 stays the released design.
