@@ -110,13 +110,19 @@ foreach inst [$block getInsts] {
 
 set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
 
+# The global route's levelling (grt_balance.tcl) runs this script too, so names already taken are skipped.
 proc delay_ahead_of {driver master name count} {
   set block [ord::get_db_block]
+  set index 0
   for {set stage 0} {$stage < $count} {incr stage} {
+    while {[$block findInst ${name}_$index] ne "NULL" || [$block findNet ${name}_${index}_net] ne "NULL"} {
+      incr index
+    }
     set input [[$driver findITerm A] getNet]
-    set net [odb::dbNet_create $block ${name}_${stage}_net]
+    set net [odb::dbNet_create $block ${name}_${index}_net]
     $net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $master ${name}_$stage]
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    incr index
     [$driver findITerm A] disconnect
     [$driver findITerm A] connect $net
     [$buffer findITerm A] connect $input
