@@ -241,13 +241,14 @@ The project's own checks ran in the same checkout.
 Flat timing met setup and hold in both modes at SS, and missed hold at FF by 1.2 ps on ``ingress_flit[202]`` in both modes.
 Flat timing counts the input budgets from the mean over every register, which lay 5.9 ps before the spine's at FF here, because the tiles ended early.
 That is the case that ``TOP_INPUT_HOLD_MARGIN`` was written for, so the input margin cannot go to zero while the columns end this far apart.
-``make ir-maps`` and ``make four-state-netlists`` were not run on case d.
+``make ir-maps`` passed (worst u_tile_4 VSS 2.273%, spine VSS 1.241%), and ``make four-state-netlists`` passed on the synthesized and final netlists.
 
 Case e
 ------
 
 Case e's detailed routing (4 threads) ended after 147 minutes with no violations.
-Its ECO, final step and sign-off had not been run when this record was written.
+On its extracted wires before the ECO the columns read +11.2, +10.4, -6.2 and -15.3 ps from level at SS (west to east), where its global route had read +5.2 to +7.9 ps, so the global-route levelling did not bring the routed columns together.
+Its ECO, final step and sign-off had not finished when this record was written.
 
 What this shows
 ---------------
@@ -257,4 +258,5 @@ What this shows
 * The insertion is 33 ps shorter at SS, which is what the faster branch gave, since the tile's 245 ps is unchanged.
 * The ECO's levelling of the tile columns is the weak step. Its buffers moved columns by 6 to 22 ps against the 24 ps it assumed, and the rerouted parent net moved column 0 by 12 ps the wrong way, so the columns ended 27 ps apart and the descriptor inputs of tile 4 miss by 10.7 ps.
   The routed columns were already 17 ps apart before the ECO, which neither estimate showed.
+  The router gave the branch's two pair nets different layers: the west one (``tile_clock_1_0_net``, to columns 0 and 1) ran 66 um on M4 and 65 um on M6, and the east one (``tile_clock_1_1_net``) ran 131 um on M4, the same in cases d and e, while both estimates take every clock wire as M5.
 * Next: a levelling step that measures again after its edits, the tile rebuilt with the shorter tree, and case e through its ECO and sign-off.
