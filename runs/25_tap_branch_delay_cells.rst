@@ -248,7 +248,21 @@ Case e
 
 Case e's detailed routing (4 threads) ended after 147 minutes with no violations.
 On its extracted wires before the ECO the columns read +11.2, +10.4, -6.2 and -15.3 ps from level at SS (west to east), where its global route had read +5.2 to +7.9 ps, so the global-route levelling did not bring the routed columns together.
-Its ECO, final step and sign-off had not finished when this record was written.
+Its first ECO stopped on a delay-buffer name that the global route's levelling had already taken, and ran through at 5e990ba, which skips taken names.
+That ECO lengthened the spine's chain by one buffer for the late west columns and gave the east columns three more, so the insertion rose again.
+Sign-off was run for the slack and clock groups only (``--only slack,clocks``), in the same second checkout:
+
+.. code-block:: text
+
+   ECO: latest column 12.2 ps late, 1 delay buffers ahead of the spine, which now reaches its registers at 573.7 ps
+   ECO: tile_clock_0_3 at 289.7 ps, 38.8 ps early, 2 delay buffers
+   ECO: fast hold -0.8 ps before, 10.7 ps after
+   OPEN  slack        29 of 30 items passed, 150 s
+           fail setup/func/SS: -0.008115 ns (at least 0), tile4_desc_valid to u_tile_4/desc_valid; 8 of 13428 endpoints miss, by 0.03119 ns in all
+   PASS  clocks       16 of 16 items passed, 798 s
+
+Case e reads 579.2 ps of insertion at SS, hold +8.4 ps and the same miss on tile 4's descriptor inputs (-8.1 ps, 8 endpoints), with 2,509 hold buffers in all and at most 3 on an ``ingress_flit`` bit.
+Its full sign-off and own checks were not run.
 
 What this shows
 ---------------
