@@ -121,14 +121,16 @@ The banks abut the block edge, so every ``tileT_bank_*`` and ``tileT_desc_*`` po
 
 * A write to bank b takes place at each edge at which ``bank_valid[b]`` is high and ``bank_busy[b]`` is low.
   ``bank_busy[b]`` is sampled at that same edge and must reach the pin within 400 ps of the clock.
-* While ``bank_busy[b]`` is high, the word, its address and ``bank_valid[b]`` stay unchanged, and a bank may hold busy for any number of cycles.
+* While ``bank_busy[b]`` is high, an offered word, its address and ``bank_valid[b]`` stay unchanged, and ``bank_valid[b]`` may rise while ``bank_busy[b]`` is high.
+  A bank may hold busy for any number of cycles.
 * ``bank_addr[12b+11:12b]`` is the word address within bank b, landing address [14:3].
   The bank is selected by landing address [2:0].
 * ``bank_data[72b+71:72b]`` is the code word, with data in [63:0] and check bits in [71:64].
   The check bits are the Hsiao code defined in the Interface note (Scratchpad bank ports), so the scratchpad's decoder must use the same column order.
 
 The descriptor port (``desc_valid``, ``desc_index``, ``desc_data``, ``desc_ready``) is written by the core.
-``desc_ready`` is low during reset and in the first cycle after it, and a held ``desc_valid`` is taken once it rises.
+``desc_ready`` is low during reset and in the first cycle after it, and is first high in cycle R+21 after a core reset.
+A held ``desc_valid`` is taken once it rises.
 
 
 Register port
@@ -141,7 +143,8 @@ The requester holds ``reg_req`` and its fields until it sees ``reg_ack``, then l
 The map (``COORDT`` and ``ENABLE``) reaches the core domain as a copy.
 After writing the map, software reads ``STATUS.PENDING`` until it is zero, and every flit presented after that read is decoded with the new map.
 ``ENABLE.EGRESS`` is zero after a register reset, so replicas are forwarded east only once software has set it.
-A register reset alone is safe in mid-traffic and loses no flit.
+A register reset alone in mid-traffic drops no flit already in the block.
+Flits decoded after its copy use the reset map, so until software writes ``COORDT`` and ``ENABLE`` again, a flit for cores at other coordinates has no member, and no replica is sent.
 
 
 Clocks
@@ -153,6 +156,7 @@ Each tile's tree has an insertion delay of about 150 to 250 ps, and the block's 
 In run 21 the spine's registers see the edge at the ``clk`` pin 589.5 ps later at SS, 457.5 ps at TT and 381.4 ps at FF on average, and the tiles' registers arrive within 14 ps of that.
 Every port budget is measured from that mean arrival, so the chip's tree should deliver the router's and the banks' clocks at the same time as the block's registers, using the latency that the hand-off SPEF and netlist give.
 No path between ``clk`` and ``reg_clk`` needs timing from outside the block.
+``reg_clk`` must run while the core domain leaves reset, because no ingress credit is granted until the map copy has crossed on it.
 
 
 Resets

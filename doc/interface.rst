@@ -263,7 +263,8 @@ After that it returns one credit for each flit that leaves the queue.
 Credits owed are held in a counter, so no credit is lost when a flit leaves in a cycle in which earlier credits are still being returned.
 
 A flit captured at edge n that leaves the queue at once returns its credit at edge n+2, so ``ingress_credit`` is high in cycle n+3.
-The credit loop is six cycles: the block's share is two (edge n to edge n+2) and the router's four, so a router that sees the credit in cycle n+3 presents the next flit in cycle n+6 at the earliest.
+The credit loop is nominally six cycles, two in the block (edge n to edge n+2) and four in the router.
+The router may present a flit from the cycle after it sees a credit.
 A depth of 6 or more therefore sustains one flit per cycle.
 A smaller depth sustains D/6 flits per cycle.
 A flit presented without a credit is a protocol error, and the block's behaviour is then undefined.
@@ -282,6 +283,7 @@ It sends a replica only while the count is not zero, and spends one credit for e
 The east router may have at most 31 credits outstanding, granted and not yet used.
 ``egress_valid`` is high for exactly one cycle for each replica.
 A replica of a flit presented in cycle n is presented at the earliest in cycle n+3.
+A head that waits only for an egress credit advances at edge n+2 after a pulse in cycle n, so its replica is presented in cycle n+3.
 The east router's receive port shares the core reset: a core reset that leaves the east router's credits in place would give the block fewer credits than the east router expects to be used.
 
 
@@ -329,6 +331,7 @@ Descriptor port
 ~~~~~~~~~~~~~~~
 
 ``desc_ready`` is high in every cycle in which the tile is out of reset, and low in reset and in the first cycle after it.
+After a core reset, ``desc_ready`` is first high in cycle R+21.
 A write takes place at each edge at which ``desc_valid`` and ``desc_ready`` are both high.
 
 
@@ -342,7 +345,7 @@ So ``H[0] = 0x07``, ``H[1] = 0x0B``, ``H[55] = 0xE0`` and ``H[56] = 0x1F``.
 The code word is ``{check[7:0], data[63:0]}``.
 
 A write to bank b takes place at each edge at which ``bank_valid[b]`` is high and ``bank_busy[b]`` is low.
-While ``bank_busy[b]`` is high the offered word, its address and ``bank_valid[b]`` stay unchanged.
+While ``bank_busy[b]`` is high, an offered word, its address and ``bank_valid[b]`` stay unchanged, and ``bank_valid[b]`` may rise while ``bank_busy[b]`` is high.
 When ``bank_valid[b]`` is low, ``bank_addr`` and ``bank_data`` for that bank hold the last word written (zero after reset).
 
 A flit lands its four words in one cycle when they address four different banks and none is busy.
@@ -403,7 +406,7 @@ Register port
 The register port is a four-phase handshake sampled on rising edges of ``reg_clk``.
 
 1. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and holds them until it sees ``reg_ack`` high.
-2. The block raises ``reg_ack`` at the earliest at the edge after it samples ``reg_req`` high. A write takes effect at that edge. For a read, ``reg_rdata`` holds the register's value while ``reg_ack`` is high.
+2. The block raises ``reg_ack`` at the edge after it samples ``reg_req`` high. A write takes effect at that edge. For a read, ``reg_rdata`` holds the register's value while ``reg_ack`` is high.
 3. The requester lowers ``reg_req`` after it sees ``reg_ack`` high.
 4. The block lowers ``reg_ack`` at the edge after it samples ``reg_req`` low. A new request may start in the next cycle.
 
@@ -434,9 +437,9 @@ Register map
    * - 0x9
      - ``STATUS``
      - [0] ``PENDING``
-     - 0
+     - 1
      - RO
-     - A copy of the map to the core domain is in flight or still owed.
+     - A copy of the map to the core domain is in flight or still owed. A register reset owes a copy, so ``PENDING`` reads 1 until the core domain has acknowledged it.
    * - 0xA to 0xF
      - 
      - 
@@ -472,7 +475,7 @@ Where requests meet
    * - Core reset alone in mid-traffic
      - Every flit in the block is lost and every bank port drops ``bank_valid`` from cycle K+6 (see `Clocks and resets`_), even one held by ``bank_busy``. The register map is kept. After reset the block grants exactly D credits.
    * - Register reset alone in mid-traffic
-     - The registers return to their reset values and are copied to the core domain. No flit is lost. Flits are decoded with the old map until the copy arrives.
+     - The registers return to their reset values and are copied to the core domain. No flit already in the block is dropped. Flits are decoded with the old map until the copy arrives. Flits decoded after the copy use the reset map, so until software writes ``COORDT`` and ``ENABLE`` again, a flit for cores at other coordinates has no member, and no replica is sent.
    * - First cycle after a core reset ends
      - The descriptor port takes a write in the first cycle in which ``desc_ready`` is high. The first ``ingress_credit`` is high in cycle R+33 at the earliest, and the first flit may be presented in the cycle after the router sees it. An ``egress_credit`` pulse in cycle R+32 is counted.
    * - First cycle after a register reset ends

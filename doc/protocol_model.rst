@@ -73,8 +73,8 @@ as follows:
 - Owed-credit counter: it resets to D, adds each advance, subtracts each pulse,
   and pulses whenever the sum is non-zero, so an advance can pulse on its own
   edge.
-- Router: a pulse loaded on edge t carries a flit captured at E0 on edge t + 4
-  at the earliest.
+- Router: the model's router takes the nominal four cycles. A pulse loaded on
+  edge t carries a flit captured at E0 on edge t + 4 or later.
 - Reset chain: a raw reset gives a synchronized core reset of ``RESET_CYCLES``
   (2). The tiles get it one register later. The spine, the router and the east
   port are in reset while either is active.
@@ -136,7 +136,9 @@ Specification statements
 
 The plan leaves the following points open. The models fix them, and the RTL and
 the testbench must follow them. Edge 1 is the first rising edge of ``clk`` at
-which the spine's synchronous reset is no longer asserted.
+which the spine's synchronous reset is no longer asserted in the model, and it
+stands for edge R+32 of the design, at which both links open (Interface,
+Clocks and resets).
 
 Credits to the cluster router:
 
@@ -150,8 +152,9 @@ Credits to the cluster router:
   member and no replica, which advances without a slot or an egress credit.
 - The cluster router's credit count resets with ``rst_n`` and counts every
   pulse from edge 1 on. A count above D is an error.
-- The router's share of the loop is four cycles. A pulse loaded on edge t
-  carries a flit captured at E0 on edge t + 4 at the earliest.
+- The router's share of the loop is nominally four cycles, and the model's
+  router takes four. The router may present a flit from the cycle after it sees
+  a credit.
 
 Queue and slots:
 

@@ -429,7 +429,7 @@ The drops add, so our own script adds the top's drop over each tile instance to 
 Timing budgets
 --------------
 
-Setup is timed at SS (0.63 V, 100 C, corner WC), hold at SS and at FF (0.77 V, 25 C, corner BC).
+Setup is timed at SS (0.63 V, 100 C, corner WC), hold at SS and at FF (0.77 V, 0 C, corner BC).
 Uncertainty is 30 ps for setup and 8 ps for hold, with 5% early and late derates on cells and nets.
 Synthesis runs at WC.
 The first Vt in ``ASAP7_USE_VT`` gives the flops and clock buffers, and SLVT is at most 35% of the cells in each tile and in the spine.
@@ -444,7 +444,7 @@ Ports                                      Budget in and out       Driver  Load
 ``egress_*``                               500 ps                  BUFx4   10 fF
 ``tileT_bank_*``, ``tileT_desc_*``         400 ps                  BUFx2   3 fF
 ``reg_*``                                  5.0 ns on ``reg_clk``   BUFx2   5 fF
-``scan_*``, ``scan_en``, ``test_mode``     500 ps                  BUFx2   5 fF
+``scan_*``, ``scan_en``, ``test_mode``     200 ps                  BUFx2   5 fF
 ``clk``, ``reg_clk``                       clock                   BUFx4
 =========================================  ======================  ======  ======
 
