@@ -11,8 +11,7 @@ BUILD := build
 # wrote without naming them as prerequisites. The tools run with the thread counts that the fragments pin.
 .NOTPARALLEL:
 
-.PHONY: help ci bench bench-tile bench-top early early-tile early-top check-floorplan check-floorplan-fails \
-        signoff signoff-tile signoff-top own-checks handoff clean
+.PHONY: help ci bench bench-tile bench-top early signoff signoff-tile signoff-top handoff clean
 
 help:
 	@echo "make ci          what CI runs: lock, design, bench, mutants, tile flow to global placement, early sign-off, floorplan checks"
@@ -50,9 +49,10 @@ bench-top:
 early: tile-early top-early
 
 # CI
-# The tile is the main partition, so CI takes it through global placement; the top is held to its
-# constraints on its synthesized netlist.
-ci: model-test cases bench four-state four-state-bad tile-place tile-guard tile-guard-bad tile-check-bad early
+# The tile is the main partition, so CI takes it through global placement. The top is held to its
+# constraints on its synthesized netlist and to the floorplan targets on a floorplan of its own.
+ci: model-test cases bench four-state four-state-bad tile-place tile-guard tile-guard-bad tile-check-bad early \
+	top-check-ci
 
 clean:
 	rm -rf $(BUILD)/*
@@ -83,8 +83,9 @@ signoff-tile: tile-abstract tile-models
 signoff-top: signoff-tile top-final
 	$(SIGNOFF) run signoff/mlu.toml -j 8 --out $(BUILD)/signoff/mlu
 
-# The project's own checks read what the two sign-off runs wrote. Run with -k to see every one of them.
-signoff: signoff-tile signoff-top targets shift-sim flat-timing ir-maps four-state-netlists
+# The project's own checks read what the two sign-off runs wrote, and top-check reads the final top.
+# Run with -k to see every one of them.
+signoff: signoff-tile signoff-top targets shift-sim flat-timing ir-maps four-state-netlists top-check top-check-bad
 
 # PICTURES
 # The flow's own routing picture of each level, reduced for runs/.

@@ -55,7 +55,7 @@ A later change to the architecture is reviewed the same way and added here.
      - With about 3,960 ``clk`` flops, three spine chains hold about 1,320 flops each, 8% more than the 1,225 of a tile chain at the plan's flop count. Every pattern would then shift for the spine's length rather than the tiles'.
      - medium
      - Four spine chains of about 990 flops, counted again from the tile chain length measured at the first synthesis. The top exposes 37 chains.
-     - chain-balance check in CI (``scripts/check_floorplan.py``); ``make shift-sim`` on the final netlists (tile chains 1,350 and 1,351, spine chains 1,130 and 1,131)
+     - chain-balance check of the placed tile in CI and of the spine on the final top in ``make signoff`` (``scripts/check_floorplan.py``); ``make shift-sim`` on the final netlists (tile chains 1,350 and 1,351, spine chains 1,130 and 1,131)
    * - R9
      - ``rst_n`` is low for one cycle (sampled at edge K) while flits arrive at full rate with D = 6. The block still returns credits from before the reset until K+5, and if it asks for its map copy as soon as the core domain leaves reset, a fast ``reg_clk`` brings the first new credit back before R+32. A router reset at K then counts credits that the block does not, and ends with more or fewer than D. A descriptor write taken just before the reset acts may also be expected to survive it.
      - high

@@ -65,6 +65,25 @@ def pin_boxes(bterm):
     return [box for pin in bterm.getBPins() for box in pin.getBoxes()]
 
 
+def wire_shapes(net):
+    # Layer name and box of every routed segment and via of a net; a via counts on the layer its path goes on to.
+    shapes = []
+    wire = net.getWire()
+    if wire is None:
+        return shapes
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            layer = shape.getTechLayer() if not shape.isVia() else item.layer
+            if layer is not None:
+                shapes.append((layer.getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    return shapes
+
+
 def next_scan_flops(net, seen):
     # Scan inputs that a net reaches through buffers, and the ports it reaches.
     flops, ports = [], []
@@ -148,9 +167,7 @@ def check_tile(block, config):
     for net in block.getNets():
         for swire in net.getSWires():
             used |= {wire.getTechLayer().getName() for wire in swire.getWires() if wire.getTechLayer()}
-        wire = net.getWire()
-        if wire:
-            used |= {shape.getTechLayer().getName() for shape in wire.getShapes() if shape.getTechLayer()}
+        used |= {layer for layer, _ in wire_shapes(net)}
     for bterm in block.getBTerms():
         used |= {box.getTechLayer().getName() for box in pin_boxes(bterm)}
     above = sorted(name for name in used if layer_number(name) > layer_number(TILE_TOP_LAYER))
@@ -213,7 +230,7 @@ def clock_source(flop):
     return None
 
 
-def check_top(block, config, bumps):
+def check_top(block, config, bumps, floorplan):
     print(f"top {block.getName()}")
     die = block.getDieArea()
     width, height = microns(die.dx(), block), microns(die.dy(), block)
@@ -270,12 +287,10 @@ def check_top(block, config, bumps):
                 layer = box.getTechLayer() if not box.isVia() else None
                 if layer is not None and layer.getName() in wanted and overlaps(corners(box), keep_out):
                     wires.add(f"{net.getName()} {layer.getName()}")
-        wire = net.getWire()
-        if wire and not supply:
-            for shape in wire.getShapes():
-                layer = shape.getTechLayer()
-                if layer is not None and layer.getName() in wanted and overlaps((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), keep_out):
-                    wires.add(f"{net.getName()} {layer.getName()}")
+        if not supply:
+            for layer, box in wire_shapes(net):
+                if layer in wanted and overlaps(box, keep_out):
+                    wires.add(f"{net.getName()} {layer}")
     check(not wires, f"no wire on M1 to M7 in the keep-out" + (f", found {sorted(wires)[:4]}" if wires else ""))
     if bumps:
         units = block.getDbUnitsPerMicron()
@@ -329,10 +344,8 @@ def check_top(block, config, bumps):
                 supply_layers |= found
             else:
                 above |= {name for name in found if layer_number(name) > layer_number(TOP_TOP_LAYER)}
-        wire = net.getWire()
-        if wire and not supply:
-            above |= {shape.getTechLayer().getName() for shape in wire.getShapes()
-                      if shape.getTechLayer() and layer_number(shape.getTechLayer().getName()) > layer_number(TOP_TOP_LAYER)}
+        if not supply:
+            above |= {layer for layer, _ in wire_shapes(net) if layer_number(layer) > layer_number(TOP_TOP_LAYER)}
     for bterm in block.getBTerms():
         if bterm.getSigType() not in ("POWER", "GROUND"):
             above |= {box.getTechLayer().getName() for box in pin_boxes(bterm) if layer_number(box.getTechLayer().getName()) > layer_number(TOP_TOP_LAYER)}
@@ -340,6 +353,9 @@ def check_top(block, config, bumps):
     check(set(TOP_SUPPLY_LAYERS) <= supply_layers, f"supply straps on {sorted(supply_layers)}")
 
     # Spine chains
+    if floorplan:
+        print("skip  spine chains: they are stitched after global placement, which a floorplan has not reached")
+        return
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"DFF", inst.getMaster().getName())]
     check(not plain, f"every spine flop is a scan flop" + (f", not: {plain[:5]}" if plain else ""))
@@ -370,6 +386,7 @@ def main():
     parser.add_argument("odb")
     parser.add_argument("--config", required=True)
     parser.add_argument("--bumps")
+    parser.add_argument("--floorplan", action="store_true", help="a top before placement: no chains to check")
     args = parser.parse_args()
 
     if not Path(args.odb).is_file() or not Path(args.config).is_file():
@@ -378,7 +395,7 @@ def main():
     if args.level == "tile":
         check_tile(block, args.config)
     else:
-        check_top(block, args.config, args.bumps)
+        check_top(block, args.config, args.bumps, args.floorplan)
 
     print(f"{len(failures)} failed" if failures else "all passed")
     sys.exit(1 if failures else 0)

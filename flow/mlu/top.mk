@@ -26,7 +26,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 TOP_OPENROAD = openroad -no_splash -exit -threads 4
 TOP_PYTHON = openroad -python -no_splash -exit
 
-.PHONY: top-synth top-netlist top-early top-floorplan top-place top-cts top-route top-final top-bumps top-grid top-image top-check top-hold-classes
+.PHONY: top-synth top-netlist top-early top-floorplan top-place top-cts top-route top-final top-bumps top-grid top-image top-check top-check-bad top-check-ci top-hold-classes
 
 # SYNTHESIS
 $(TOP_OUT)/mlu_tile_ports.sv: rtl/mlu_tile.sv
@@ -84,8 +84,37 @@ top-image: top-grid
 		$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TILE_LEF)
 
 # CHECKS
+# Floorplan and scan targets on the final top, so that the keep-out rule sees the routed wires.
+TOP_CHECK_DB ?= $(TOP_RESULTS)/6_final.odb
+TOP_CHECK_ARGS ?=
+TOP_CHECK = $(TOP_PYTHON) scripts/check_floorplan.py top --config flow/mlu/config.mk --bumps $(TOP_HANDOFF)/bumps.csv \
+	$(TOP_CHECK_ARGS)
+
 top-check:
-	$(TOP_PYTHON) scripts/check_floorplan.py top $(TOP_RESULTS)/3_place.odb --config flow/mlu/config.mk --bumps $(TOP_HANDOFF)/bumps.csv
+	$(TOP_CHECK) $(TOP_CHECK_DB)
+
+# The check must refuse a top with a cell and a wire in the keep-out and a south tile turned to face north.
+top-check-bad:
+	mkdir -p $(TOP_OUT)/check_bad
+	$(TOP_PYTHON) tests/cases/mlu_keep_out_damaged.py $(TOP_CHECK_DB) $(TOP_OUT)/check_bad/damaged.odb
+	! $(TOP_CHECK) $(TOP_OUT)/check_bad/damaged.odb > $(TOP_OUT)/check_bad/check.log 2>&1
+	grep -q "^FAIL  u_tile_5 R0 " $(TOP_OUT)/check_bad/check.log
+	grep -q "^FAIL  1 cells in the keep-out" $(TOP_OUT)/check_bad/check.log
+	grep -q "^FAIL  no wire on M1 to M7 in the keep-out, found \['keep_out_probe M5'\]" $(TOP_OUT)/check_bad/check.log
+	@echo "check_floorplan.py refused the damaged top, as it must"
+
+# CI routes no tile, so it floorplans the top in a folder of its own on the placed tile's abstract and holds that
+# floorplan to the same targets. The spine's chains are stitched after global placement, which CI does not reach.
+TOP_CI_OUT ?= build/mlu_ci
+TOP_CI_VIEWS = TILE_LEF=$(abspath $(TILE_PLACED_VIEWS))/mlu_tile.lef \
+	TILE_LIB_SLOW=$(abspath $(TILE_PLACED_VIEWS))/mlu_tile_slow.lib \
+	TILE_LIB_FAST=$(abspath $(TILE_PLACED_VIEWS))/mlu_tile_fast.lib
+TOP_CI_MAKE = $(MAKE) --no-print-directory -f flow/mlu/top.mk TOP_OUT=$(TOP_CI_OUT) \
+	TOP_SOURCES=$(TOP_CI_OUT)/mlu.bumps.toml $(TOP_CI_VIEWS)
+
+top-check-ci: tile-placed-views
+	$(TOP_CI_MAKE) top-floorplan
+	$(TOP_CI_MAKE) top-check top-check-bad TOP_CHECK_DB=$(TOP_CI_OUT)/results/2_floorplan.odb TOP_CHECK_ARGS=--floorplan
 
 # Hold buffers of a database by what drives them and what they feed.
 HOLD_DB ?= $(TOP_RESULTS)/4_cts.odb

@@ -34,10 +34,10 @@ The tools are those of the machine: OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys 
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design, bench, coverage and mutants at both levels, the reference model's tests, the four-state run, the tile through global placement with its guard, the floorplan and scan checks, and early sign-off of both levels. `.ci/run` installs what it needs and runs it. |
+| `make ci` | The test command: lock, design, bench, coverage and mutants at both levels, the reference model's tests, the four-state run, the tile through global placement with its guard and its floorplan and scan check, the top's floorplan check on a floorplan built on the placed tile's abstract (`top-check-ci`, chains excepted), and early sign-off of both levels. `.ci/run` installs what it needs and runs it. |
 | `make model` | The Murphi models of the credit and slot protocol (outside CI). |
 | `make tile-final`, `make top-final` | Each level through the flow and its routed ECO (`tile-eco`, `top-eco`) to GDS. |
-| `make -k signoff` | Both levels from a clean checkout to GDS, the sign-off command at both levels, then the project's own checks: `targets`, `shift-sim`, `flat-timing`, `ir-maps` and `four-state-netlists`. The flow runs detailed routing on `TILE_CORES` and `TOP_CORES` threads, 8 each by default as in run 21, and routing repeats only at the same counts. |
+| `make -k signoff` | Both levels from a clean checkout to GDS, the sign-off command at both levels, then the project's own checks: `targets`, `shift-sim`, `flat-timing`, `ir-maps`, `four-state-netlists`, and `top-check` with `top-check-bad`, which hold the final routed top to the floorplan and scan targets (keep-out, pin sides, tile orientation, routing layers, chains). The flow runs detailed routing on `TILE_CORES` and `TOP_CORES` threads, 8 each by default as in run 21, and routing repeats only at the same counts. |
 | `make handoff` | The hand-off views under `build/handoff/`. `make handoff-ports` compares the timing models of both levels with the routed levels and fails on a port more than 2 ps optimistic. |
 
 `build/` holds every generated file and is never committed.
