@@ -338,6 +338,28 @@ Hold is at the worst of SS and FF.
      - 0
      - 3,450
      - `Faster tile branch, delay cells and the global-route level <25_tap_branch_delay_cells.rst>`_
+   * - 26
+     - ``mlu_tile``
+     - 9b8d8b0
+     - sign-off (PASS), rebuild of run 21
+     - +4.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,850
+     - `Top floorplan check on the released layout <26_top_floorplan_check.rst>`_
+   * - 26
+     - ``mlu``
+     - 9b8d8b0
+     - sign-off (OPEN), rebuild of run 21, floorplan check
+     - -8.0
+     - -50.5
+     - +3.3
+     - 0
+     - 0
+     - 4,008
+     - `Top floorplan check on the released layout <26_top_floorplan_check.rst>`_
 
 ``top_layout.png`` and ``tile_layout.png`` (both run 21) are the flow's own routing pictures, reduced by ``make pictures``.
 ``top_floorplan.png`` is the floorplan of run 3, drawn by ``make top-image``.

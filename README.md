@@ -23,8 +23,9 @@ The design is **not signed off**. The tile passes its sign-off. The top was sign
 | SLVT at most 35% in each tile and in the spine | tile 20.6%, spine 3.8% | `make targets` |
 | Tile utilization 56% | 57.4% (die 121.176 x 57.240 um, 6,936 um2, goal at most 7,150) | sign-off, `make targets` |
 | Block about 3:1, channels between tiles at most 12 um | 535.680 x 178.740 um (3.00:1, 95,748 um2, goal at most 98,500), channels 10.152 um | sign-off, `make targets` |
+| Floorplan: keep-out 24 x 24 um on the east edge with no cell, signal wire on M1 to M7 or bump; ingress, register and test ports west, egress east beside the keep-out; tiles R0 north and MX south, 1 um inside the die; signals on M2 to M7 | all met on the final routed top, rebuilt in run 26 ([runs/26_top_floorplan_check.rst](runs/26_top_floorplan_check.rst)) | `make top-check` |
 | Static IR drop 3% per rail at 1.25 times peak | worst tile instance 2.28% (`u_tile_4`, VSS), spine 1.71%; at the workload's power the top alone drops 1.41% and the tile alone 0.41% ([picture](runs/ir_vss.png)) | sign-off, `make ir-maps` |
-| Scan chain within 2% of flops over chains; register-clock flops on their own chain | every tile: four chains of 1,416 against 1,416 (0%); spine four chains of 1,301 to 1,302, `reg_clk` chain of 139 on its own; the shift simulation passes through all 37 chains | `make shift-sim` |
+| Scan chain within 2% of flops over chains; register-clock flops on their own chain | every tile: four chains of 1,416 against 1,416 (0%); spine four chains of 1,301 to 1,302, `reg_clk` chain of 139 on its own; the shift simulation passes through all 37 chains; the spine chains hold only `clk` flops and chain 36 only `reg_clk` flops (run 26) | `make shift-sim`, `make top-check` |
 | About 223,000 cells | 223,407 placed (8 x 24,403 tile cells + 28,183 top-level cells) | `make targets` |
 | Timing closed in both modes at both corners, flat across the block | tile SIGNOFF PASS, also with `--release`; top slack fails in functional mode at SS (-8.0 ps, 11 endpoints, run 22), clocks and port skew (33.2 ps, limit 50) pass; flat +8.1 ps setup at SS and +4.7 ps hold at FF in both modes, counted from the mean over every register | sign-off, `make flat-timing` |
 
@@ -59,7 +60,7 @@ The RTL is frozen at the commit that adds the ingress queue's head copy (see the
 
 The design is not signed off. Each item stands in `signoff/pending` where the command judges it:
 
-- The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin: the tile's own port buffers sit inside its layout, where the check does not look. It stands with a 'tool:' reason, was tried again on runs 8, 12, 18, 19, 20 and 21, and with signoff 1.6d on run 21 again in run 22, with the same result (6,064 ports), and the tile's own electrical check, which passes its port buffers, stands in for it. It fails the top's release run as well.
+- The top's port-buffer item is a fault of the command for ports that meet only a hardened tile's pin: the tile's own port buffers sit inside its layout, where the check does not look. It stands with a 'tool:' reason, was tried again on runs 8, 12, 18, 19, 20 and 21, and with signoff 1.6d on run 21 again in run 22 and on its rebuild in run 26, with the same result (6,064 ports), and the tile's own electrical check, which passes its port buffers, stands in for it. It fails the top's release run as well.
 - The routed tile clock branch does not follow the tree step's estimate: its columns came out up to 52 ps late in run 19 and up to 21 ps early in runs 20 and 21. The top ECO levels them again on the extracted wires (`flow/mlu/eco_balance.tcl`), in steps of one buffer that moves a column by 11 to 19 ps. The ungated register groups drift in the same way (up to 57 ps late in runs 20 and 21), and the same hook takes delay buffers out ahead of them.
 - Mutants: at the tile, `same_bank[3]` of the address generator and the reset term of a landing entry's clock gate survive (both reasoned in [runs/02_tile_signoff.rst](runs/02_tile_signoff.rst)); at the top, one descriptor's cursor reset, which the same reset already clears through the descriptor.
 - The top misses setup at SS by up to 8.0 ps on eleven `tileT_desc_valid` and `tileT_desc_index` inputs of tiles 0, 3 and 7 when the tile is timed by its folded models (run 22). These block ports meet the tile pins directly, and their paths run on about 0.57 ns of clock tree that they share with nothing. Against the tile's netlist in place the miss is about 4 ps, because the folded arc reads about 4 ps pessimistic there. Flat timing passes at +8.1 ps only because it counts the budget from the mean over every register, 11.3 ps before the spine's mean that the block's budget names. The released database is not changed; release 1.1's clock work addresses these paths.
